@@ -25,7 +25,7 @@ export SYNTH_PARAMETERS := $(if $(LANES),LANES=$(LANES))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
-.PHONY: all kit synth floorplan pdn place ir congestion images bumps clean-flow FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco final views ir congestion images bumps clean-flow FORCE
 all: place
 
 # A stage that fails leaves no output behind.
@@ -78,9 +78,50 @@ $(BUILD)/4_1_global_place.odb: $(BUILD)/4_1_global_place.inputs
 	$(OPENROAD) -log $(LOGS)/4_1_global_place.log flow/global_place.tcl > /dev/null
 
 $(BUILD)/4_place.inputs: FORCE $(BUILD)/4_1_global_place.odb
-	$(call input_hashes,$(BUILD)/4_1_global_place.odb $(FLOW_COMMON) flow/place.tcl $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/4_1_global_place.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES),)
 $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl > /dev/null
+
+# Clock tree, with the macro clocks hung back on it, and repair at SS and FF
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.inputs: FORCE $(BUILD)/4_place.odb
+	$(call input_hashes,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/cts.tcl flow/$(BLOCK)/clock.tcl scripts/report_clock.tcl $(SDC_FILES),)
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl > /dev/null
+
+# Global route, repair, antennas and detailed route
+route: $(BUILD)/6_route.odb
+$(BUILD)/6_route.inputs: FORCE $(BUILD)/5_cts.odb
+	$(call input_hashes,$(BUILD)/5_cts.odb $(FLOW_COMMON) flow/route.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES),)
+$(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
+	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl > /dev/null
+
+# Last repairs on the routed database
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.inputs: FORCE $(BUILD)/6_route.odb
+	$(call input_hashes,$(BUILD)/6_route.odb $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(SDC_FILES),)
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
+	$(OPENROAD) -log $(LOGS)/7_eco.log flow/$(BLOCK)/eco.tcl > /dev/null
+
+# Fill, final database and GDS
+final: $(BUILD)/final.gds
+$(BUILD)/final.inputs: FORCE $(BUILD)/7_eco.odb
+	$(call input_hashes,$(BUILD)/7_eco.odb $(FLOW_COMMON) flow/final.tcl flow/gds.py scripts/check_gds_layers.py scripts/report_clock.tcl $(SDC_FILES),)
+$(BUILD)/final.gds: $(BUILD)/final.inputs
+	$(OPENROAD) -log $(LOGS)/final.log flow/final.tcl > /dev/null
+
+# Hand-off views: abstract LEF, netlist, a timing model for each corner,
+# the resolved SDC of each mode, and the final SPEF beside them
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(BLOCK).lef
+$(VIEWS)/$(BLOCK).lef: $(BUILD)/final.gds flow/views.tcl $(SDC_FILES)
+	VIEW=abstract $(OPENROAD) -log $(LOGS)/views_abstract.log flow/views.tcl > /dev/null
+	for corner in SS TT FF; do \
+	  VIEW=model VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	VIEW=sdc VIEW_MODE=func FUNC_SDC=constraints/func.sdc $(OPENROAD) -log $(LOGS)/views_func.log flow/views.tcl > /dev/null
+	VIEW=sdc VIEW_MODE=shift FUNC_SDC=constraints/shift.sdc $(OPENROAD) -log $(LOGS)/views_shift.log flow/views.tcl > /dev/null
+	cp $(BUILD)/final.spef $(BUILD)/final.gds $(VIEWS)/
 
 # Reports on the placed database: static IR drop, congestion and pictures
 ir: $(BUILD)/reports/ir.txt
@@ -134,6 +175,46 @@ check-slvt: $(SLVT_DB)
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $(BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
+
+# Own checks on the final database and GDS
+.PHONY: chain-flush final-floorplan final-slvt gds-layers clock-report signoff
+chain-flush: $(BUILD)/final.gds
+	CHAIN_FLUSH_DB=$(BUILD)/final.odb PYTHON=$(PYTHON) tests/chain_flush/run.sh
+
+final-floorplan: $(BUILD)/final.gds
+	CHECK_FLOORPLAN_DB=$(BUILD)/2_floorplan.odb CHECK_PLACED_DB=$(BUILD)/final.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+final-slvt: $(BUILD)/final.gds
+	CHECK_SLVT_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_slvt.tcl
+
+gds-layers: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD)/final.gds
+
+# Skew and insertion delay by domain and region, written by the final stage
+clock-report: $(BUILD)/final.gds
+	@test -s $(BUILD)/reports/final.clock.txt || { echo "no clock report from the final stage" >&2; exit 1; }
+	@grep -v '^macro' $(BUILD)/reports/final.clock.txt
+
+# Sign-off: the whole flow to GDS, the own checks, then every check of
+# signoff in both modes, recorded in runs/signoff.csv. An own check that
+# fails must stand in signoff/pending as own:NAME.
+OWN_CHECKS := capture-latency reset-x chain-flush final-floorplan final-slvt gds-layers clock-report
+signoff: $(BUILD)/final.gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/$(BLOCK) || failed="$$failed signoff"; \
+	status=0; \
+	for check in $$failed; do \
+	  if [ $$check = signoff ] || ! grep -q "^own:$$check " signoff/pending; then \
+	    echo "signoff: $$check fails and is not an open item" >&2; status=1; \
+	  else \
+	    echo "signoff: $$check fails, open in signoff/pending"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # The README's test command: sources, then the flow through placement
 ci: model bench reset-x capture-latency place check-floorplan check-slvt early

@@ -4,13 +4,12 @@ source [file dirname [info script]]/common.tcl
 source $block_dir/setup.tcl
 
 load_stage 7_eco $block_corners
-set ::clock_tree_built 1
-read_constraints
 
 # Fill
-# Plain fillers only: decap cells placed after routing can break the spacing
-# to wires that are already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires that are already there. Each gap takes fillers of its
+# neighbours' threshold voltage, so both flavours are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement check: $message"
 }
@@ -41,8 +40,17 @@ if {[catch {exec $::env(PYTHON_EXE) $layer_check $gds 2>@1} message]} {
 puts $message
 
 # Timing on extracted parasitics
+# The kit has one set of extraction rules. The SPEF is read once for each
+# corner, since a single read leaves the fast corner on the wrong values.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+set spef $build_dir/final.spef
+write_spef $spef
+foreach corner $block_corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints
 set channel [open $report_dir/final.corners.txt w]
 foreach corner $block_corners {
   set scene [sta::find_scene $corner]

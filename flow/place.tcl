@@ -8,9 +8,10 @@ read_constraints
 set_routing_setup
 set_dont_use $placement_dont_use_cells
 
-# Scan stitching by location comes in here, after global placement, so that
-# repair and detailed placement see the chains. Until then SE alone joins
-# scan_en, so that repair builds its tree.
+# Scan
+# SE joins scan_en here and not at the swap, so that global placement isn't
+# pulled towards one port. The chains are stitched by location before repair,
+# so that repair and detailed placement see them.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
@@ -21,6 +22,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+source $flow_dir/scan_stitch.tcl
 
 # Repair at SS
 estimate_parasitics -placement

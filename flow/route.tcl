@@ -2,8 +2,14 @@
 
 source [file dirname [info script]]/common.tcl
 source $block_dir/setup.tcl
+source $block_dir/clock.tcl
 
+# The SDC picks its reference register from the arrivals it sees, so the
+# wires are estimated before it is read.
 load_stage 5_cts $block_corners
+source $kit_set_rc
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_routing_setup
@@ -104,3 +110,9 @@ if {$violations > 0 || [llength $unrouted] > 0} {
 connect_supplies
 report_stage 6_route
 save_stage 6_route
+
+# Extraction for the ECO stage, once the database is saved, because it
+# drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build_dir/6_route.spef

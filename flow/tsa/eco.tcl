@@ -3,44 +3,85 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $block_dir/setup.tcl
 
+# Timing on the routed stage's own extraction, so that the edits see the
+# slack that sign-off will see
 load_stage 6_route $block_corners
+require_file $build_dir/6_route.spef
+foreach corner $block_corners {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set_routing_setup
 set_dont_use $placement_dont_use_cells
 
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
 
 # Edits
-# Each edit destroys the wires of every net whose pins it changes or moves
-# (odb::dbWire_destroy), so that only those nets are routed again below.
+# Hold after routing, at both corners. The extraction gives the last few
+# paths a few picoseconds less than the global route's estimate did, most of
+# them on chain paths between clock-gate groups, so hold is repaired with
+# the scan enable free and a small margin.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 4
+set_case_analysis 0 [get_ports scan_en]
 
-detailed_placement
-global_route -end_incremental
-
-# Nets left without wires by the edits
-set block [ord::get_db_block]
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
+# New and resized cells only are legalized, and every net on them is routed
+# again. The rest keep their places and wires.
+set changed {}
+set kept_status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } else {
+    dict set kept_status $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
 }
-if {$unrouted > 0} {
+detailed_placement
+dict for {name status} $kept_status {
+  [$block findInst $name] setPlacementStatus $status
+}
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets to route again"
+
+if {[dict size $rerouted] > 0} {
   set drc_report $report_dir/7_eco.drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
   }
-  if {$violations > 0} {
-    flow_fail "ECO route ends with $violations violations (see $drc_report)"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$violations > 0 || $unrouted > 0} {
+    flow_fail "ECO route ends with $violations violations and $unrouted unrouted nets (see $drc_report)"
   }
 }
-puts "eco: $unrouted nets routed again"
 
 connect_supplies
 report_stage 7_eco
