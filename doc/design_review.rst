@@ -126,9 +126,46 @@ run, and ``signoff/pending`` lists the checks that cannot pass yet.
        goal (in place, waits for a passing workload run). The bench's check of
        ``PEAK`` after every search decision (in place).
 
+   * - 9
+     - The block is locked on a TS at 1007 when a slip of one symbol ahead of
+       it moves the TS to 1008. The next verify peaks at 1008, the lane beside
+       the candidate, and passes, so the candidate stays at 1007. No message
+       is sent, and the equalizer stays one symbol off for as long as the lock
+       holds. In the same way, a searched frame that alone peaks at 1008 is
+       confirmed by later frames that peak at 1007, and 1008 is sent.
+     - High
+     - A verify that passes with its peak at o* - 1 or o* + 1 moves the
+       candidate there, with the template the verify found, and its pass
+       count starts again. When not locked, the lock message follows
+       LOCK_PASSES passes at the new offset. When locked, the block stays
+       locked and sends a new lock message with the moved position after
+       LOCK_PASSES passes (specification, sections "Verify" and "Lock and
+       loss").
+     - ``+test=slip``, which slips the stream by one symbol while locked and
+       starts an acquisition on a frame one symbol off (planned). The model
+       self-test's slip and candidate-move cases on ``ts_01007`` and
+       ``ts_01008_slip`` for every P from 12 to 24 (in place).
+   * - 10
+     - The main side performs a write and raises its acknowledge, which the
+       bridge's first synchronizer stage samples. A main reset then restores
+       the register defaults and clears the acknowledge, but the sampled 1
+       still reaches the bridge, which completes the write that the reset has
+       undone. After a short reset the request is still high, so the main side
+       performs the access a second time. For a read, the held read data can
+       change while the bridge captures them.
+     - Medium
+     - ``rst_n`` does not reset the acknowledge, which falls only with the
+       request, and the read data change only at an access. No access is
+       performed while the main domain is in reset. A pending request is
+       performed after it, and an access performed before it completes with
+       its write lost to the reset (*Interface of tsa*, "Main reset alone").
+     - ``+test=reset_main``, with a main reset at each phase of a write and of
+       a read (planned).
+
 The design uses P = 12 instead of the plan's 16, which is a size choice within
 the allowed range of 12 to 24 and changes no unit, so it has no row of its own.
-The specification records no later change to the architecture.
+Rows 9 and 10 were found after the plan was fixed. They change the verify rule
+and the main reset of the register handshake, but no unit or port.
 
-The bench runs named above all exist in ``tb/tsa_tb.sv`` and are listed in
-``design.json``, so sign-off's bench check runs every one of them.
+The bench runs named above that are in place exist in ``tb/tsa_tb.sv`` and are
+listed in ``design.json``, so sign-off's bench check runs every one of them.

@@ -198,6 +198,13 @@ been found and confirmed. A loss message (``msg_locked`` = 0) says that the
 lock was lost, or that the block was disabled while locked. Both carry the
 position and template of the TS that was locked.
 
+A lock message can also follow another lock message with no loss message
+between them. This happens when the TS moves by one symbol while the block is
+locked, for example after a slip of the stream ahead of the block. The block
+stays locked, confirms the new position on ``COUNTS.LOCK_PASSES`` later frames,
+and then sends it in a new lock message. Until then the previous message
+stands. The latest lock message always gives the current position.
+
 ``msg_position`` is relative to the message itself. Take the first valid beat
 sampled at or after the cycle in which ``msg_valid`` is high, that is, the beat
 on ``sym_data`` in that same cycle if ``sym_valid`` is high, else the next valid
@@ -303,7 +310,8 @@ marked RO ignore writes. Bits that no field uses read 0.
      - ``STATUS.PASSES``
      - 11:8
      - 0
-     - RO. Verify passes since the candidate was found (saturates at 15).
+     - RO. Verify passes at the candidate since it was found or last moved
+       (saturates at 15).
    * - 0x010
      - ``STATUS.MISSES``
      - 15:12
@@ -313,12 +321,14 @@ marked RO ignore writes. Bits that no field uses read 0.
      - ``CANDIDATE.OFFSET``
      - 14:0
      - 0
-     - RO. Buffer position of the candidate (internal frame reference).
+     - RO. Buffer position of the candidate (internal frame reference), as
+       found by the search or moved by a verify.
    * - 0x014
      - ``CANDIDATE.TEMPLATE``
      - 18:16
      - 0
-     - RO. Template of the candidate, coded as ``msg_template``.
+     - RO. Template of the candidate, coded as ``msg_template``, from the
+       same search or verify as the offset.
    * - 0x018
      - ``PEAK.PEAK``
      - 10:0
@@ -343,7 +353,7 @@ marked RO ignore writes. Bits that no field uses read 0.
      - ``EVENTS.MESSAGES``
      - 31:16
      - 0
-     - RO. Messages sent since reset, wrapping.
+     - RO. Messages sent since reset, lock and loss, wrapping.
 
 ``CANDIDATE.OFFSET`` counts from the block's internal frame reference, which
 depends on when the main reset was released. Use it for diagnosis only; the
@@ -353,9 +363,15 @@ equalizer uses ``msg_position``.
 first search read after the 512-beat capture to the cycle in which the lock
 control acts on the search's ratio decision.
 
+A verify that passes with its peak one offset beside the candidate moves the
+candidate there (*Honeyeater-TSA specification*, sections "Verify" and "Lock
+and loss"). ``CANDIDATE`` then shows the new offset and template, and
+``STATUS.PASSES`` restarts at 0. ``STATUS.LOCKED`` does not change at a move.
+
 ``STATUS.PASSES`` keeps its value when a candidate is dropped, and is cleared
-when a search finds a new one. ``STATUS.MISSES`` keeps its value after a loss
-message, and is cleared at the next lock and at each verify pass while locked.
+when a search finds a new one or a verify moves it. ``STATUS.MISSES`` keeps its
+value after a loss message, and is cleared at the next lock and at each verify
+pass while locked, a move included.
 
 Requests that meet
 ------------------
@@ -378,14 +394,26 @@ Where two events meet on one register or resource, the outcome is as follows.
   harmless because every capture rewrites the whole buffer. Writing 1 starts a
   new acquisition with a capture for a search.
 - **Main reset alone.** ``rst_n`` must stay low for at least two rising edges
-  of ``clk``. It drops every incoming beat, clears the
-  capture, search, lock and message state, and restores every register to its
-  reset value. The buffer's contents are kept but never used before the next
-  full capture. A register request that is pending stays unacknowledged until
-  the main domain is out of reset, and is then performed. An access whose
-  acknowledge was cut by the main reset is performed again after it, so a write
-  in flight may take effect before the reset, after it, or both; no register has
-  a side effect on read or write, so this is harmless.
+  of ``clk``. It drops every incoming beat, clears the capture, search, lock
+  and message state, and restores every register to its reset value. The
+  buffer's contents are kept but never used before the next full capture. The
+  main domain is in reset from the third rising edge of ``clk`` after ``rst_n``
+  falls through the second rising edge after it rises, and performs no
+  register access at those edges. Every access is performed exactly once:
+
+  - A request that is pending when the reset starts, or raised during it,
+    stays unacknowledged and is performed at the third rising edge of ``clk``
+    after ``rst_n`` rises, or later if the request reaches the main side later.
+    Its write takes effect and its read returns the value after the reset.
+  - An access that was performed before the reset completes at the port
+    normally, even when its acknowledge arrives during the reset. Its write is
+    lost, because the reset then restores the register's reset value, and the
+    master must write it again. Its read returns the value the register held
+    when the read was performed, before the reset.
+
+  The master cannot tell from the port which of the two happened to an access
+  that meets a main reset, so software that resets the main domain rewrites
+  its settings afterwards.
 - **Register-port reset alone.** ``reg_rst_n`` must stay low for at least two
   rising edges of ``reg_clk``. From the second of them until the bridge is
   released, ``reg_ack`` is low and ``reg_rdata`` is 0. The search and lock keep running and the register values are
@@ -394,7 +422,8 @@ Where two events meet on one register or resource, the outcome is as follows.
   acknowledge low, so an acknowledge left over from the cut access is never
   taken for a new one.
 - **Accesses after a reset.** A main-domain beat is accepted from the third
-  rising edge of ``clk`` after ``rst_n`` rises; the two edges before it belong to
-  the synchronizer. A register request raised in the first ``reg_clk`` cycle
+  rising edge of ``clk`` after ``rst_n`` rises, and a register access is
+  performed from the same edge. The two edges before it belong to the
+  synchronizer. A register request raised in the first ``reg_clk`` cycle
   after ``reg_rst_n`` rises is held by the master and acknowledged normally
   once the synchronizer has released the bridge.

@@ -41,6 +41,10 @@ and search take turns:
 4. After ``COUNTS.LOCK_PASSES`` verify passes the block sends a lock message.
    While locked it keeps capturing and verifying. After ``COUNTS.LOSS_MISSES``
    consecutive misses it sends a loss message and searches again.
+5. A verify that passes with its peak one offset beside the candidate moves the
+   candidate there and counts its passes again. When that position has
+   ``COUNTS.LOCK_PASSES`` passes, the block sends a lock message with it, also
+   while locked.
 
 The buffer wraps around, so a TS that straddles row 511 and row 0 is still found
 whole. A capture may start at any row. Its first beat's codes are formed from
@@ -203,21 +207,38 @@ that group is evaluated as well: the group of ``o* - 1`` first, then the
 candidate's group, then the group of ``o* + 1``. A verify therefore takes 16 or
 32 read cycles.
 
-Over the valid offsets of the evaluated groups, in that order, the verify peak
-and its offset are found as in a search. The verify passes when
+Over the valid offsets of the evaluated groups, in that order, the verify peak,
+its offset and its template are found as in a search. The verify passes when
 
 - the verify peak offset is ``o* - 1``, ``o*`` or ``o* + 1`` (modulo 32,768), and
 - the verify peak passes the ratio test against the average ``A`` kept from the
   search that found the candidate.
 
-The template is not compared. The candidate's offset and template stay as the
-search found them until the next search.
+The template is not compared. A pass with the verify peak at ``o*`` confirms
+the candidate, which keeps its offset and template.
+
+A pass with the verify peak at ``o* - 1`` or ``o* + 1`` moves the candidate. The
+verify peak offset becomes ``o*`` and the verify peak template becomes the
+candidate's template, and the next verify evaluates the groups of the new
+offset. The average ``A`` is kept. We move the candidate because a slip of one
+symbol ahead of the block shifts the TS by one symbol in every later frame, and
+the equalizer needs the position that the later frames show, not the one the
+search found. The same holds when the searched frame alone peaks one offset
+away from the TS.
+
+For example, at P = 12 with ``o*`` = 1007 (lane 11 of group 83), a verify
+evaluates groups 83 and 84. If the stream slips by one symbol, its peak is at
+1008 (lane 0 of group 84). The verify passes and ``o*`` becomes 1008, so the
+next verify evaluates groups 83 and 84 again, now because 1007 lies in group
+83.
 
 Lock and loss
 -------------
 
 The lock control is a sequencer with the steps idle, capture, search and
-verify, a locked flag, a pass count and a miss count.
+verify, a locked flag, a moved flag, a pass count and a miss count. The moved
+flag is set while the block is locked at a position that no lock message has
+carried yet.
 
 .. list-table::
    :header-rows: 1
@@ -231,25 +252,39 @@ verify, a locked flag, a pass count and a miss count.
      - Capture, then search again.
    * - Search, ratio test passes
      - Hold the candidate and the average. Pass count 0. Capture, then verify.
-   * - Verify passes, not locked
+   * - Verify passes at ``o*``, not locked
      - Pass count plus 1. If it reaches ``LOCK_PASSES``, send a lock message,
        set locked and clear the miss count. Capture, then verify.
+   * - Verify passes at ``o*``, locked
+     - Pass count plus 1. Clear the miss count. If the moved flag is set and
+       the pass count reaches ``LOCK_PASSES``, send a lock message and clear
+       the moved flag. Capture, then verify.
+   * - Verify passes at ``o* - 1`` or ``o* + 1``
+     - Move the candidate (see "Verify"). Pass count 0. If locked, stay
+       locked, clear the miss count and set the moved flag. Capture, then
+       verify.
    * - Verify fails, not locked
      - Drop the candidate. Capture, then search.
-   * - Verify passes, locked
-     - Clear the miss count. Capture, then verify.
    * - Verify fails, locked
      - Miss count plus 1. If it reaches ``LOSS_MISSES``, send a loss message,
-       clear locked, drop the candidate, capture, then search. Otherwise
-       capture, then verify.
+       clear locked and the moved flag, drop the candidate, capture, then
+       search. Otherwise capture, then verify.
    * - ``ENABLE`` written 0
-     - Idle at once, and drop the candidate. If locked, send a loss message and
-       clear locked.
+     - Idle at once, drop the candidate and clear the moved flag. If locked,
+       send a loss message and clear locked.
 
 A count "reaches" its setting when it is equal to or greater than it, so a
-setting of 0 acts as 1. The pass count counts every verify pass since the
-candidate was found, locked or not, and saturates at 15. Each message raises
-``msg_valid`` for one cycle with the candidate's position and template.
+setting of 0 acts as 1. The pass count counts the verify passes at ``o*`` since
+the candidate was found or last moved, locked or not, and saturates at 15. A
+move does not count as a pass at the new offset. Each message raises
+``msg_valid`` for one cycle with the candidate's position and template as they
+are when it is sent, so a loss message after a move carries the moved
+position.
+
+With the reset values (``LOCK_PASSES`` = 2) and the block locked at 1007, a
+slip to 1008 gives: a verify that moves the candidate to 1008 with no message,
+a pass at 1008 with no message, then a pass at 1008 with a lock message for
+1008. ``msg_locked`` stays 1 throughout, and ``STATUS.LOCKED`` stays set.
 
 Message position
 ----------------
@@ -259,7 +294,12 @@ internal row count, whose origin depends on the cycle in which ``rst_n`` was
 released. Let ``N`` be the frame row of the first valid beat sampled at or after
 the cycle in which ``msg_valid`` is high. Then
 
-``msg_position = (o* - 64 N) mod 32768``.
+``msg_position = (o* - 64 N) mod 32768``,
+
+where ``o*`` is the candidate's offset in the message's cycle. A move changes
+``o*`` only at a verify decision, and a lock or loss message is never sent at a
+decision that moves the candidate, so the offset is stable from the decision to
+the message.
 
 The beat in the message's own cycle counts, so the row count ``N`` is formed from
 ``sym_valid`` at the port in that cycle. The message registers load at the same
@@ -305,6 +345,15 @@ the acknowledge, completes the port access, lowers the request, and waits for
 the acknowledge to fall before it takes the next request. The acknowledge
 synchronizer in the bridge is not reset, and after a register-domain reset the
 bridge takes no request until it has seen the acknowledge low.
+
+``rst_n`` does not reset the main side's acknowledge. The acknowledge is raised
+by an access and falls only when the synchronized request is low, so a main
+reset can neither cut an access short nor make the main side perform it twice.
+The read data held beside it change only at an access, which is performed only
+while the acknowledge is low and the main domain is out of reset. After
+power-up the acknowledge still takes a defined value, because the
+register-domain reset clears the bridge's request and the acknowledge falls at
+the third ``clk`` edge after the request reaches the main side low.
 
 Mode ``shift`` holds ``scan_en`` at 1. Every flop is a scan flop, and every clock
 gate takes ``scan_en`` on its test enable. There are sixteen chains, 0 to 14 on

@@ -277,6 +277,13 @@ def test_verify_rules():
     result = model.verify(metric_with({32767: 600, 0: 600}), 32767, 47, lanes=17)
     assert (result.passed, result.offset) == (True, 32767)
 
+    template = np.zeros(model.FRAME, dtype=np.int32)
+    template[41] = 5
+    result = model.verify(metric_with({41: 500}), 40, 47, template=template)
+    assert (result.offset, result.template) == (41, 5)
+    assert result.moves(40) and not result.moves(41)
+    assert not model.verify(metric_with({41: 300}), 40, 47).moves(40)
+
 
 # Lock and loss
 
@@ -318,6 +325,73 @@ def test_lock_and_loss():
     assert control.disable() is None
 
 
+def test_candidate_moves():
+    found = synthetic_metric(1000)
+    lost = synthetic_metric()
+    beside = synthetic_metric(1001)
+    beside[1][1001] = 3
+    before = synthetic_metric(999)
+
+    # acquisition: the search's peak is one offset off
+    control = model.LockControl()
+    control.decide(*found)
+    control.decide(*found)
+    assert control.passes == 1
+    assert control.decide(*beside) is None
+    assert (control.candidate, control.template, control.passes) == (1001, 3, 0)
+    assert not control.locked and not control.moved
+    assert control.decide(*beside) is None and control.passes == 1
+    assert control.decide(*beside) == model.Message(True, 1001, 3)
+    assert control.locked and not control.moved
+
+    # locked: the move keeps the lock, clears the misses, and is reported after LOCK_PASSES
+    control = model.LockControl()
+    for _ in range(3):
+        control.decide(*found)
+    assert control.decide(*lost) is None and control.misses == 1
+    assert control.decide(*before) is None
+    assert (control.candidate, control.passes, control.misses) == (999, 0, 0)
+    assert control.locked and control.moved
+    assert control.decide(*before) is None and control.passes == 1
+    assert control.decide(*before) == model.Message(True, 999, 0)
+    assert not control.moved
+    assert control.decide(*before) is None and control.passes == 3
+
+    # a loss after a move carries the moved position
+    control = model.LockControl()
+    for _ in range(3):
+        control.decide(*found)
+    control.decide(*beside)
+    assert control.decide(*lost) is None and control.moved
+    assert control.decide(*lost) is None
+    assert control.decide(*lost) == model.Message(False, 1001, 3)
+    assert not control.moved and control.next_step == "search"
+
+    # a second move before the report, and LOCK_PASSES of 0
+    control = model.LockControl(lock_passes=0)
+    control.decide(*found)
+    assert control.decide(*found) == model.Message(True, 1000, 0)
+    control.decide(*beside)
+    assert control.decide(*synthetic_metric(1002)) is None and control.candidate == 1002
+    assert control.decide(*synthetic_metric(1002)) == model.Message(True, 1002, 0)
+
+    # across the buffer wrap, and two offsets away is a miss
+    control = model.LockControl(lanes=12)
+    control.decide(*synthetic_metric(0))
+    control.decide(*synthetic_metric(32767))
+    assert control.candidate == 32767
+    assert model.verify_groups(32767, 12) == [2730, 0]
+    assert control.decide(*synthetic_metric(1)) is None and control.next_step == "search"
+
+    # disable after a move
+    control = model.LockControl()
+    for _ in range(3):
+        control.decide(*found)
+    control.decide(*beside)
+    assert control.disable() == model.Message(False, 1001, 3)
+    assert not control.moved
+
+
 def test_msg_position():
     assert model.msg_position(64 * (9 + 2) + 2, 9) == 130
     assert model.msg_position(5, 1) == 32709
@@ -345,6 +419,58 @@ def test_case_files_are_current():
             for suffix in (".hex", ".expect.hex"):
                 with open(os.path.join(directory, case.name + suffix)) as fresh, open(case_path(case, suffix)) as committed:
                     assert fresh.read() == committed.read(), f"{case.name}{suffix} is stale"
+
+
+def case_by_name(name):
+    return [case for case in model.CASES if case.name == name][0]
+
+
+def slip_metrics():
+    """Search of the first capture, and later captures, before and after the slip."""
+    before = model.case_symbols(case_by_name("ts_01007"))
+    after = model.case_symbols(case_by_name("ts_01008_slip"))
+    assert np.array_equal(after, np.roll(before, 1, axis=0))
+    searched = {name: model.metrics(model.match_counts(model.first_capture(symbols)))
+                for name, symbols in (("before", before), ("after", after))}
+    later = {name: model.metrics(model.match_counts(model.steady_capture(symbols)))
+             for name, symbols in (("before", before), ("after", after))}
+    return searched, later
+
+
+def test_slip_while_locked():
+    searched, later = slip_metrics()
+    assert model.verify_groups(1007, 12) == [83, 84] and model.verify_groups(1008, 12) == [83, 84]
+    for lanes in range(12, 25):
+        # Without the move, this verify would pass and keep the lock on 1007.
+        metric, template = later["after"]
+        checked = model.verify(metric, 1007, 47, lanes, template=template)
+        assert checked.passed and checked.offset == 1008, lanes
+
+        control = model.LockControl(lanes=lanes)
+        assert control.decide(*searched["before"]) is None and control.candidate == 1007
+        assert control.decide(*later["before"]) is None
+        assert control.decide(*later["before"]) == model.Message(True, 1007, 6)
+        assert control.decide(*later["after"]) is None, lanes
+        assert (control.candidate, control.passes, control.locked, control.moved) == (1008, 0, True, True)
+        assert control.decide(*later["after"]) is None
+        assert control.decide(*later["after"]) == model.Message(True, 1008, 6), lanes
+        assert control.decide(*later["after"]) is None
+
+    # The corrected message is one symbol later than the first for the same reference beat.
+    for row in (0, 15, 16, 511):
+        assert model.msg_position(1008, row) == (model.msg_position(1007, row) + 1) % model.FRAME
+    assert model.msg_position(1008, 15) == 48
+
+
+def test_acquisition_first_frame_off_by_one():
+    searched, later = slip_metrics()
+    for lanes in range(12, 25):
+        control = model.LockControl(lanes=lanes)
+        assert control.decide(*searched["after"]) is None and control.candidate == 1008
+        assert control.decide(*later["before"]) is None, lanes
+        assert (control.candidate, control.passes, control.locked) == (1007, 0, False)
+        assert control.decide(*later["before"]) is None and control.passes == 1
+        assert control.decide(*later["before"]) == model.Message(True, 1007, 6), lanes
 
 
 def case_results(case):

@@ -298,9 +298,13 @@ class VerifyResult:
     passed: bool
     peak: int
     offset: int
+    template: int = 0
+
+    def moves(self, candidate):
+        return self.passed and self.offset != candidate
 
 
-def verify(metric, candidate, average, lanes=DESIGN_P, ratio=RATIO, floor=AVG_FLOOR):
+def verify(metric, candidate, average, lanes=DESIGN_P, ratio=RATIO, floor=AVG_FLOOR, template=None):
     peak = None
     offset = None
     for group in verify_groups(candidate, lanes):
@@ -312,7 +316,8 @@ def verify(metric, candidate, average, lanes=DESIGN_P, ratio=RATIO, floor=AVG_FL
                 peak = int(metric[position])
                 offset = position
     near = offset in {(candidate + step) % FRAME for step in (-1, 0, 1)}
-    return VerifyResult(near and ratio_passes(peak, average, ratio, floor), peak, offset)
+    peak_template = 0 if template is None else int(template[offset])
+    return VerifyResult(near and ratio_passes(peak, average, ratio, floor), peak, offset, peak_template)
 
 
 # Search schedule
@@ -369,6 +374,7 @@ class LockControl:
         self.lock_passes = lock_passes
         self.loss_misses = loss_misses
         self.locked = False
+        self.moved = False
         self.candidate = None
         self.template = 0
         self.average = 0
@@ -392,8 +398,19 @@ class LockControl:
                 self.passes = 0
             return None
 
-        result = verify(metric, self.candidate, self.average, self.lanes, self.ratio, self.floor)
+        result = verify(metric, self.candidate, self.average, self.lanes, self.ratio, self.floor, template)
         self.peak = result.peak
+
+        # A pass one offset beside the candidate moves it, whether locked or not.
+        if result.moves(self.candidate):
+            self.candidate = result.offset
+            self.template = result.template
+            self.passes = 0
+            if self.locked:
+                self.misses = 0
+                self.moved = True
+            return None
+
         if not self.locked:
             if not result.passed:
                 self.candidate = None
@@ -408,11 +425,15 @@ class LockControl:
         if result.passed:
             self.passes = min(self.passes + 1, 15)
             self.misses = 0
+            if self.moved and self.passes >= max(self.lock_passes, 1):
+                self.moved = False
+                return Message(True, self.candidate, self.template)
             return None
         self.misses += 1
         if self.misses >= max(self.loss_misses, 1):
             message = Message(False, self.candidate, self.template)
             self.locked = False
+            self.moved = False
             self.candidate = None
             return message
         return None
@@ -421,6 +442,7 @@ class LockControl:
         """ENABLE written 0. Enabling again starts with a search."""
         message = Message(False, self.candidate, self.template) if self.locked else None
         self.locked = False
+        self.moved = False
         self.candidate = None
         return message
 
@@ -485,6 +507,9 @@ class Case:
     # its wrap. 782 turns is 0.150 rad a symbol, about 1.6 GHz at 67.2 GBaud.
     lo_turns: int = 782
     amplitude: float = 5.0
+    # The frame of a TS at ts_position - slip, delayed by slip symbols as by a
+    # slip of the stream ahead of the block.
+    slip: int = 0
 
 
 CASES = [
@@ -505,12 +530,16 @@ CASES = [
     Case("ts_32670", 32670, 115),
     Case("ts_32767", 32767, 116),
     Case("no_ts", 0, 117, with_ts=False),
+    # The TS ends group 83 at P = 12 and group 62 at P = 16, and its slip starts the next.
+    Case("ts_01007", 1007, 118),
+    Case("ts_01008_slip", 1008, 118, slip=1),
 ]
 
 
 def case_symbols(case):
-    return frame_symbols(case.ts_position, case.seed, case.snr_db, lo_step(case.lo_turns), case.amplitude,
-                         swap=case.swap, conjugate=case.conjugate, with_ts=case.with_ts)
+    symbols = frame_symbols(case.ts_position - case.slip, case.seed, case.snr_db, lo_step(case.lo_turns),
+                            case.amplitude, swap=case.swap, conjugate=case.conjugate, with_ts=case.with_ts)
+    return np.roll(symbols, case.slip, axis=0)
 
 
 def first_capture(symbols):
@@ -578,6 +607,8 @@ def case_title(case):
     else:
         kind = f"TS at {case.ts_position}"
     extras = [name for name, flag in (("polarizations swapped", case.swap), ("conjugated", case.conjugate)) if flag]
+    if case.slip:
+        extras.append(f"the frame of TS {case.ts_position - case.slip} delayed by {case.slip} symbol")
     extra = ", " + ", ".join(extras) if extras else ""
     return (f"{case.name}, {kind}{extra}, seed {case.seed}, Es/N0 {case.snr_db} dB, "
             f"LO offset {case.lo_turns} turns a frame, amplitude {case.amplitude:g}")

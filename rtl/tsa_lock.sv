@@ -1,9 +1,10 @@
 // Lock control: the capture, search and verify steps, the read sequence and the message.
 // A search reads 16 chunks of every group from offset 0 on, and a verify reads
 // the candidate's group, with its neighbour when the candidate lies at a group
-// edge. Each decision of the peak detector moves the pass and miss counts and
-// may send a lock or loss message, whose position is taken relative to the
-// first valid beat at or after the message.
+// edge. Each decision of the peak detector moves the pass and miss counts, and
+// a verify that peaks beside the candidate moves the candidate there. A
+// decision may send a lock or loss message, whose position is taken relative to
+// the first valid beat at or after the message.
 module tsa_lock #(
   parameter int LANES = 16
 ) (
@@ -80,14 +81,20 @@ module tsa_lock #(
   // decisions
   logic       start;
   logic       verified;
+  logic       confirmed;
+  logic       moved;
   logic [3:0] passes_next;
   logic [3:0] misses_next;
 
   assign start = step == CAPTURE && capture_done;
   assign verified = decision_pass && decision_near;
+  assign confirmed = verified && peak_offset == candidate_offset;
+  assign moved = verified && peak_offset != candidate_offset;
   assign passes_next = (pass_count == 4'd15) ? 4'd15 : pass_count + 4'd1;
   assign misses_next = miss_count + 4'd1;
 
+  // Set while locked at a moved position that no lock message has carried yet.
+  logic        candidate_moved;
   logic        message_request;
   logic        message_locked;
   logic [15:0] cycle_count;
@@ -99,6 +106,7 @@ module tsa_lock #(
       step <= CAPTURE;
       locked <= 1'b0;
       candidate_held <= 1'b0;
+      candidate_moved <= 1'b0;
       pass_count <= '0;
       miss_count <= '0;
       candidate_offset <= '0;
@@ -114,6 +122,7 @@ module tsa_lock #(
       if (!enable) begin
         step <= IDLE;
         candidate_held <= 1'b0;
+        candidate_moved <= 1'b0;
         if (locked) begin
           locked <= 1'b0;
           message_request <= 1'b1;
@@ -150,11 +159,23 @@ module tsa_lock #(
             if (decision_valid) begin
               step <= CAPTURE;
               capture_start <= 1'b1;
-              if (verified) begin
+              if (confirmed) begin
                 pass_count <= passes_next;
               end
-              if (!locked && verified && passes_next >= lock_passes) begin
+
+              // move to the neighbour lane
+              if (moved) begin
+                candidate_offset <= peak_offset;
+                candidate_template <= peak_template;
+                candidate_base <= peak_base;
+                candidate_lane <= peak_lane;
+                pass_count <= '0;
+                candidate_moved <= locked;
+              end
+
+              if (confirmed && (!locked || candidate_moved) && passes_next >= lock_passes) begin
                 locked <= 1'b1;
+                candidate_moved <= 1'b0;
                 miss_count <= '0;
                 message_request <= 1'b1;
                 message_locked <= 1'b1;
@@ -170,6 +191,7 @@ module tsa_lock #(
                 if (misses_next >= loss_misses) begin
                   locked <= 1'b0;
                   candidate_held <= 1'b0;
+                  candidate_moved <= 1'b0;
                   message_request <= 1'b1;
                   message_locked <= 1'b0;
                 end

@@ -44,15 +44,15 @@ module tsa_reg_bridge (
     end
   end
 
-  // One access at a time. No request is taken while reg_ack is high, because
-  // the master still holds the finished request in that cycle, and a main
-  // reset can drop the synchronized acknowledge before it.
+  // One access at a time. The master still holds the finished request while
+  // reg_ack is high, but the acknowledge is then still seen high, so ready
+  // keeps it from being taken again.
   logic        take;
   logic        done;
   logic        port_ack;
   logic [31:0] port_data;
 
-  assign take = reg_req && !request && ready && !port_ack;
+  assign take = reg_req && !request && ready;
   assign done = request && acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin

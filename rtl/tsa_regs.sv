@@ -49,14 +49,16 @@ module tsa_regs #(
     .q(request_sync)
   );
 
+  // The acknowledge has no reset and falls only with the request. A main reset
+  // that cleared it would let the bridge finish on a stale synchronizer stage,
+  // or take the still-high request as a new one. After power-up the bridge's
+  // own reset lowers the request, which clears the acknowledge.
   logic access;
 
-  assign access = request_sync && !acknowledge;
+  assign access = request_sync && !acknowledge && !reset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
