@@ -3,9 +3,6 @@
 // Capture latency of tsa: rising edges from the port sample of a beat to its macro write
 module tsa_capture_latency_tb;
 
-  localparam realtime CLK_PERIOD = 0.952;
-  localparam realtime REG_PERIOD = 4.0;
-  localparam int RESET_CYCLES = 10;
   localparam int BEAT_EDGE = 6;
   localparam int LATENCY = 4;
   localparam int LATENCY_BOUND = 5;
@@ -16,50 +13,8 @@ module tsa_capture_latency_tb;
   localparam logic [31:0] FIRST_WORD = 32'h9999_9990;
   localparam logic [31:0] OTHER_WORD = 32'h9999_9999;
 
-  logic          clk = 1'b0;
-  logic          reg_clk = 1'b0;
-  logic          rst_n = 1'b0;
-  logic          reg_rst_n = 1'b0;
-  logic          sym_valid = 1'b0;
-  logic [1023:0] sym_data = '0;
-  logic [15:0]   scan_out;
-  logic          msg_valid;
-  logic [14:0]   msg_position;
-  logic [2:0]    msg_template;
-  logic          msg_locked;
-  logic          reg_ack;
-  logic [31:0]   reg_rdata;
-
-  tsa dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out),
-    .sym_valid(sym_valid),
-    .sym_data(sym_data),
-    .msg_valid(msg_valid),
-    .msg_position(msg_position),
-    .msg_template(msg_template),
-    .msg_locked(msg_locked),
-    .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(12'h000),
-    .reg_wdata(32'h0000_0000),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata)
-  );
-
-  always #(CLK_PERIOD / 2) clk = !clk;
-  always #(REG_PERIOD / 2) reg_clk = !reg_clk;
-
-  initial begin
-    #(RESET_CYCLES * REG_PERIOD + 0.3);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-  end
+`include "tsa_ports.svh"
+`include "tsa_functional_clocks.svh"
 
   // test beat, QPSK at amplitude 3
   function automatic logic [3:0] part(int phase, bit quadrature);

@@ -3,57 +3,12 @@
 // Four-state reset test of tsa: no control output is unknown after reset
 module tsa_reset_x_tb;
 
-  localparam realtime CLK_PERIOD = 0.952;
-  localparam realtime REG_PERIOD = 4.0;
-  localparam int RESET_CYCLES = 10;
   localparam int FIRST_EDGE = 3;
   localparam int CHECKED_EDGES = 400;
   localparam int REPORTED_ERRORS = 10;
 
-  logic          clk = 1'b0;
-  logic          reg_clk = 1'b0;
-  logic          rst_n = 1'b0;
-  logic          reg_rst_n = 1'b0;
-  logic [15:0]   scan_out;
-  logic          msg_valid;
-  logic [14:0]   msg_position;
-  logic [2:0]    msg_template;
-  logic          msg_locked;
-  logic          reg_ack;
-  logic [31:0]   reg_rdata;
-
-  tsa dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out),
-    .sym_valid(1'b0),
-    .sym_data(1024'd0),
-    .msg_valid(msg_valid),
-    .msg_position(msg_position),
-    .msg_template(msg_template),
-    .msg_locked(msg_locked),
-    .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(12'h000),
-    .reg_wdata(32'h0000_0000),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata)
-  );
-
-  // clocks
-  always #(CLK_PERIOD / 2) clk = !clk;
-  always #(REG_PERIOD / 2) reg_clk = !reg_clk;
-
-  // Both resets rise together, away from either clock's edges.
-  initial begin
-    #(RESET_CYCLES * REG_PERIOD + 0.3);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-  end
+`include "tsa_ports.svh"
+`include "tsa_functional_clocks.svh"
 
   int errors = 0;
 
