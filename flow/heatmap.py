@@ -1,4 +1,4 @@
-"""Drop maps of both rails from the IR analysis (heatmap.py REPORT_DIR)."""
+"""Drop maps of both rails in each activity window (heatmap.py REPORT_DIR)."""
 
 import csv
 import os
@@ -8,6 +8,7 @@ import zlib
 
 SUPPLY = 0.70
 LIMIT = 0.03 * SUPPLY
+WINDOWS = ("capture", "search")
 BIN = 2.0
 SCALE = 4
 GAP = 8
@@ -41,6 +42,19 @@ def read_drops(path, is_power):
     return bins, extent
 
 
+def read_points(path):
+    points = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(",")
+            if len(fields) != 4:
+                sys.exit(f"heatmap: unread line in {path}: {line.strip()}")
+            points.append((float(fields[0]), float(fields[1])))
+    if not points:
+        sys.exit(f"heatmap: no feed points in {path}")
+    return points
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
@@ -55,33 +69,51 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-# VDD on the left, VSS on the right. Each 2 um bin shows the worst drop of
-# its pins, from blue (none) to red (the limit and above); empty bins stay white.
-def main():
-    report_dir = sys.argv[1]
+# One picture a window, VDD on the left and VSS on the right. Each 2 um bin
+# shows the worst drop of its pins, from blue (none) to red (the limit and
+# above). Empty bins stay white, and the rail's feed points are black squares.
+def draw(report_dir, window):
     maps = []
     for net, is_power in (("VDD", True), ("VSS", False)):
-        maps.append(read_drops(os.path.join(report_dir, f"ir_{net}.voltage.csv"), is_power))
+        bins, extent = read_drops(os.path.join(report_dir, f"ir_{window}_{net}.voltage.csv"), is_power)
+        points = read_points(os.path.join(report_dir, f"ir_{net}.vsrc"))
+        maps.append((bins, extent, points))
 
-    columns = int(max(extent[0] for _, extent in maps) // BIN) + 1
-    rows = int(max(extent[1] for _, extent in maps) // BIN) + 1
+    columns = int(max(extent[0] for _, extent, _ in maps) // BIN) + 1
+    rows = int(max(extent[1] for _, extent, _ in maps) // BIN) + 1
     panel = columns * SCALE
     width = 2 * panel + GAP
     height = rows * SCALE
     pixels = [[255] * (3 * width) for _ in range(height)]
-    for index, (bins, _) in enumerate(maps):
+
+    def paint(x, y, rgb):
+        if 0 <= x < width and 0 <= y < height:
+            pixels[height - 1 - y][3 * x:3 * x + 3] = list(rgb)
+
+    for index, (bins, _, points) in enumerate(maps):
         left = index * (panel + GAP)
         for (column, row), drop in bins.items():
-            red, green, blue = colour(drop / LIMIT)
+            rgb = colour(drop / LIMIT)
             for dy in range(SCALE):
-                line = pixels[height - 1 - (row * SCALE + dy)]
                 for dx in range(SCALE):
-                    x = left + column * SCALE + dx
-                    line[3 * x:3 * x + 3] = [red, green, blue]
-    write_png(os.path.join(report_dir, "ir_map.png"), width, height, pixels)
-    worst = [max(bins.values()) for bins, _ in maps]
-    print(f"heatmap: {os.path.join(report_dir, 'ir_map.png')}, worst VDD {1e3 * worst[0]:.2f} mV, "
-          f"VSS {1e3 * worst[1]:.2f} mV, red at {1e3 * LIMIT:.1f} mV")
+                    paint(left + column * SCALE + dx, row * SCALE + dy, rgb)
+        for x, y in points:
+            centre_x = left + int(x / BIN * SCALE)
+            centre_y = int(y / BIN * SCALE)
+            for dy in range(-3, 4):
+                for dx in range(-3, 4):
+                    paint(centre_x + dx, centre_y + dy, (0, 0, 0))
+
+    path = os.path.join(report_dir, f"ir_map_{window}.png")
+    write_png(path, width, height, pixels)
+    worst = [max(bins.values()) for bins, _, _ in maps]
+    print(f"heatmap: {path}, worst VDD {1e3 * worst[0]:.2f} mV, VSS {1e3 * worst[1]:.2f} mV, "
+          f"red at {1e3 * LIMIT:.1f} mV")
+
+
+def main():
+    for window in WINDOWS:
+        draw(sys.argv[1], window)
 
 
 if __name__ == "__main__":
