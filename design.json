@@ -60,6 +60,7 @@
       "+test=positions +part=3",
       "+test=gaps",
       "+test=reacquire",
+      "+test=slip",
       "+test=reset_main",
       "+test=reset_reg",
       "+test=registers"

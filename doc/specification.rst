@@ -236,9 +236,10 @@ Lock and loss
 -------------
 
 The lock control is a sequencer with the steps idle, capture, search and
-verify, a locked flag, a moved flag, a pass count and a miss count. The moved
-flag is set while the block is locked at a position that no lock message has
-carried yet.
+verify, a locked flag, a moved flag, a pass count and a miss count. Every
+move of the candidate while locked sets the moved flag, and the next lock
+message clears it. A move back to the position of the last lock message sets
+it as well, so that position is sent again once it is confirmed.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,7 @@ module tsa_tb;
   localparam int LANES = 64;
   localparam int TS_LENGTH = 512;
   localparam int ACK_CYCLES = 12;
+  localparam int CAPTURE_WINDOW_FRAMES = 24;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -320,14 +321,19 @@ module tsa_tb;
   endtask
 
   // Frame position q takes the symbol of position q + shift.
-  function automatic void rotate_frame(int shift);
-    logic [1023:0] original [BEATS];
+  logic [1023:0] rotated_frame [BEATS];
+
+  function automatic void rotate_into(int shift);
     int source;
-    original = frame;
     for (int q = 0; q < SYMBOLS; q++) begin
       source = wrap_position(q + shift);
-      frame[q / LANES][16 * (q % LANES) +: 16] = original[source / LANES][16 * (source % LANES) +: 16];
+      rotated_frame[q / LANES][16 * (q % LANES) +: 16] = frame[source / LANES][16 * (source % LANES) +: 16];
     end
+  endfunction
+
+  function automatic void rotate_frame(int shift);
+    rotate_into(shift);
+    frame = rotated_frame;
   endfunction
 
   // Load a model case. Swapping the polarizations or conjugating the frame
@@ -421,6 +427,11 @@ module tsa_tb;
   int release_edges = 0;
   int reset_edges = 0;
 
+  // A slip of the stream ahead of the block: from beat slip_beat on, the
+  // stream carries rotated_frame.
+  bit slip_pending = 1'b0;
+  int unsigned slip_beat = 0;
+
   function automatic bit next_valid();
     case (stream_mode)
       STREAM_FULL: return 1'b1;
@@ -447,6 +458,10 @@ module tsa_tb;
 
   always @(posedge clk) begin
     #(CLK_DRIVE);
+    if (slip_pending && beats_sent >= slip_beat) begin
+      frame = rotated_frame;
+      slip_pending = 1'b0;
+    end
     if (next_valid()) begin
       // line 0 of the frame goes to the first beat that the block accepts after reset
       if (align_pending && rst_n && release_edges >= 2) begin
@@ -474,6 +489,7 @@ module tsa_tb;
   bit first_beat_pending = 1'b1;
   int unsigned first_beat = 0;
   int unsigned capture_end_cycle = 0;
+  realtime capture_end_time = 0.0;
   bit capture_end_seen = 1'b0;
 
   typedef struct packed {
@@ -491,6 +507,7 @@ module tsa_tb;
   int unsigned messages_sent = 0;
   int messages_judged = 0;
   int unsigned last_message_cycle = 0;
+  int unsigned last_reference_beat = 0;
   bit expect_armed = 1'b0;
   bit expect_locked = 1'b0;
   int expect_position = 0;
@@ -504,6 +521,7 @@ module tsa_tb;
     int line;
     int expected;
     messages_judged++;
+    last_reference_beat = reference_beat;
     line = frame_line_from(reference_beat, expect_armed ? expect_origin : frame_origin);
     $display("message at cycle %0d: %s, position %0d, template %0d, reference beat on frame line %0d (TS at %0d)",
              last_message_cycle, message.locked ? "lock" : "loss", message.position, message.template_index, line,
@@ -526,11 +544,13 @@ module tsa_tb;
   endfunction
 
   // Outputs are judged from the fourth edge of a reset on: two edges pass the
-  // synchronizer and the third resets the output registers.
+  // synchronizer and the third resets the output registers. A reset released
+  // before that still acts on the third edge.
   bit main_reset_acted = 1'b0;
+  int fall_edges = 0;
 
   function automatic void watch_messages();
-    if (!rst_n && reset_edges >= 4) begin
+    if ((!rst_n && reset_edges >= 4) || (rst_n && fall_edges == 4)) begin
       main_reset_acted = 1'b1;
       if ({msg_valid, msg_position, msg_template, msg_locked} != '0 && !reset_output_error) begin
         error("message outputs are not 0 in main reset");
@@ -568,6 +588,12 @@ module tsa_tb;
     if (cycle > watchdog_cycles) begin
       fatal($sformatf("watchdog: %s ran past %0d cycles", scene_name, watchdog_cycles));
     end
+    if (!rst_n && reset_edges == 0) begin
+      fall_edges = 0;
+    end
+    if (fall_edges < 1000000) begin
+      fall_edges++;
+    end
     if (rst_n) begin
       reset_edges = 0;
       reset_output_error = 1'b0;
@@ -580,6 +606,7 @@ module tsa_tb;
       end
       if (!first_beat_pending && !capture_end_seen && bus_valid && bus_index == first_beat + BEATS - 1) begin
         capture_end_cycle = cycle;
+        capture_end_time = $realtime;
         capture_end_seen = 1'b1;
       end
     end else begin
@@ -650,14 +677,15 @@ module tsa_tb;
 
   bit reg_abort = 1'b0;
   int unsigned access_start_cycle = 0;
+  realtime access_start_time = 0.0;
   int unsigned access_end_cycle = 0;
   int unsigned access_start_messages = 0;
   int access_wait = 0;
 
   // An acknowledge must come within `limit` register-clock edges of the request,
   // counted while the main domain is out of reset.
-  task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input int limit,
-                              output logic [31:0] rdata, output bit done);
+  task automatic perform_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input int limit, output logic [31:0] rdata, output bit done);
     int waited;
     int allowance;
     done = 1'b0;
@@ -672,6 +700,7 @@ module tsa_tb;
     reg_addr = address;
     reg_wdata = data;
     access_start_cycle = cycle;
+    access_start_time = $realtime;
     access_start_messages = messages_sent;
     waited = 0;
     allowance = limit;
@@ -707,6 +736,38 @@ module tsa_tb;
     reg_write = random_word() % 2 == 1;
     reg_addr = 12'(random_word());
     reg_wdata = random_word();
+  endtask
+
+  // Every access runs in this one process. Verilator inlines a task with
+  // delays at each of its calls, so a bench that called perform_transfer
+  // directly would grow past what the compiler handles in reasonable time.
+  bit transfer_request = 1'b0;
+  bit transfer_write = 1'b0;
+  logic [11:0] transfer_address = '0;
+  logic [31:0] transfer_data = '0;
+  int transfer_limit = 0;
+  logic [31:0] transfer_rdata = '0;
+  bit transfer_done = 1'b0;
+
+  initial begin
+    forever begin
+      wait (transfer_request);
+      perform_transfer(transfer_write, transfer_address, transfer_data, transfer_limit, transfer_rdata,
+                       transfer_done);
+      transfer_request = 1'b0;
+    end
+  end
+
+  task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input int limit,
+                              output logic [31:0] rdata, output bit done);
+    transfer_write = write;
+    transfer_address = address;
+    transfer_data = data;
+    transfer_limit = limit;
+    transfer_request = 1'b1;
+    wait (!transfer_request);
+    rdata = transfer_rdata;
+    done = transfer_done;
   endtask
 
   logic [31:0] shadow_control = DEFAULT_CONTROL;
@@ -754,6 +815,7 @@ module tsa_tb;
   int polled_step = -1;
   int searches_seen = 0;
   int unsigned search_read_start = 0;
+  realtime search_seen_time = 0.0;
   int unsigned decision_earliest = 0;
   int unsigned decision_latest = 0;
   int last_search_cycles = -1;
@@ -893,6 +955,7 @@ module tsa_tb;
     step = int'(status[1:0]);
     if (step == STEP_SEARCH) begin
       search_read_start = access_start_cycle;
+      search_seen_time = access_start_time;
     end
     if (status[5] && !status[4]) begin
       passes_unlocked = maximum(passes_unlocked, int'(status[11:8]));
@@ -1096,17 +1159,26 @@ module tsa_tb;
     end
   endtask
 
-  // Full-rate stream, default registers, one acquisition to lock
+  function automatic int specified_search_cycles();
+    int per_cycle;
+    per_cycle = (lanes + 15) / 16;
+    return 16 * search_groups() + 12 + (lanes + per_cycle - 1) / per_cycle;
+  endfunction
+
+  // Full-rate stream, default registers, one acquisition to lock, then a
+  // window of verifies back to back for the power analysis
   task automatic test_workload();
     int low;
     int high;
     int search_start_earliest;
     int search_start_latest;
+    int unsigned window_start_beat;
+    logic [31:0] status;
     load_case("ts_02369", 1'b0, 1'b0, 0, KEEP_BOTH);
     stream_mode = STREAM_FULL;
     start_run(1'b1);
     check_id();
-    watchdog_cycles = cycle + lock_budget() + 2000;
+    watchdog_cycles = cycle + lock_budget() + 2000 + CAPTURE_WINDOW_FRAMES * (BEATS + 100);
     $display("FIGURE lanes %0d", lanes);
     expect_search(1'b1);
     arm_message(1'b1, "lock on ts_02369");
@@ -1127,10 +1199,40 @@ module tsa_tb;
     if (first_search_cycles < low || first_search_cycles > high) begin
       error($sformatf("SEARCH_CYCLES %0d, ports give %0d to %0d", first_search_cycles, low, high));
     end
-    if (lanes == 16 && first_search_cycles != 16 * search_groups() + 26) begin
-      error($sformatf("SEARCH_CYCLES %0d, the specification gives %0d at P = 16", first_search_cycles,
-                      16 * search_groups() + 26));
+    if (first_search_cycles != specified_search_cycles()) begin
+      error($sformatf("SEARCH_CYCLES %0d, the specification gives %0d at P = %0d", first_search_cycles,
+                      specified_search_cycles(), lanes));
     end
+
+    // Search window: from well after the first capture's last write to the
+    // last poll that still saw the search
+    $display("FIGURE search_window_start_ns %0d", longint'(capture_end_time + 30 * clk_period));
+    $display("FIGURE search_window_end_ns %0d", longint'(search_seen_time));
+    if (search_seen_time <= capture_end_time + 30 * clk_period) begin
+      error("no poll saw the search after the first capture");
+    end
+
+    // Capture window: locked on a clean stream, so the block captures and
+    // verifies back to back and the front end is busy almost all the time.
+    steady_lock = 1'b1;
+    window_start_beat = beats_sent;
+    $display("FIGURE capture_window_start_ns %0d", longint'($realtime));
+    while (beats_sent - window_start_beat < CAPTURE_WINDOW_FRAMES * BEATS) begin
+      poll_status();
+    end
+    $display("FIGURE capture_window_end_ns %0d", longint'($realtime));
+    reg_read(ADDR_STATUS, status);
+    check_status_word(status);
+    if (status[11:8] != 4'd15) begin
+      error($sformatf("STATUS %h: PASSES did not saturate over %0d frames of verifies", status,
+                      CAPTURE_WINDOW_FRAMES));
+    end
+    if (messages_sent != 1) begin
+      error($sformatf("%0d messages by the end of the capture window, expected the one lock message",
+                      messages_sent));
+    end
+    check_events();
+    steady_lock = 1'b0;
   endtask
 
   // TS cases in order of position
@@ -1349,6 +1451,275 @@ module tsa_tb;
     check_events();
   endtask
 
+  // Slips of the stream ahead of the block
+  //
+  // The register view of the lock is polled as CANDIDATE, STATUS, CANDIDATE,
+  // and a view whose two CANDIDATE reads differ met a decision and is dropped.
+
+  typedef struct packed {
+    logic        held;
+    logic        locked;
+    logic [3:0]  passes;
+    logic [3:0]  misses;
+    logic [2:0]  template_index;
+    logic [14:0] offset;
+  } view_t;
+
+  int slip_passes = 0;
+
+  function automatic string view_text(view_t view);
+    return $sformatf("candidate %0d template %0d, passes %0d, misses %0d, held %0d, locked %0d", view.offset,
+                     view.template_index, view.passes, view.misses, view.held, view.locked);
+  endfunction
+
+  function automatic view_t lock_view(int position, int passes, int misses, bit locked, logic [2:0] template_index);
+    view_t view;
+    view.held = 1'b1;
+    view.locked = locked;
+    view.passes = 4'(passes > 15 ? 15 : passes);
+    view.misses = 4'(misses);
+    view.template_index = template_index;
+    view.offset = 15'(buffer_position(position));
+    return view;
+  endfunction
+
+  task automatic read_view(output view_t view, output bit stable);
+    logic [31:0] first_word;
+    logic [31:0] status;
+    logic [31:0] last_word;
+    reg_read(ADDR_CANDIDATE, first_word);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CANDIDATE, last_word);
+    check_status_word(status);
+    if ((first_word & ~32'h0007_7fff) != '0) begin
+      error($sformatf("CANDIDATE %h sets unused bits", first_word));
+    end
+    stable = first_word == last_word;
+    view.held = status[5];
+    view.locked = status[4];
+    view.passes = status[11:8];
+    view.misses = status[15:12];
+    view.template_index = first_word[18:16];
+    view.offset = first_word[14:0];
+  endtask
+
+  // Poll until every expected view has been seen, in order and with nothing
+  // between them. The lock message, if any, is due with the last view: no poll
+  // that saw an earlier view may start after it, and the first poll that sees
+  // the last view must end after it. THRESHOLD is written back to `threshold`
+  // once the view at `restore_at` has been seen.
+  task automatic follow_views(input view_t expected [$], input bit message_due, input int restore_at,
+                              input logic [31:0] threshold, input string what);
+    view_t view;
+    bit stable;
+    int index;
+    int unsigned deadline;
+    int unsigned messages_before;
+    int unsigned view_messages;
+    messages_before = messages_sent;
+    deadline = cycle + (expected.size() + 2) * (BEATS + 200);
+    index = 0;
+    while (index < expected.size()) begin
+      if (cycle > deadline) begin
+        fatal($sformatf("%s: view %0d (%s) not reached", what, index, view_text(expected[index])));
+      end
+      view_messages = messages_sent;
+      read_view(view, stable);
+      if (!stable) begin
+        continue;
+      end
+      if (index > 0 && view == expected[index - 1]) begin
+        if (message_due && index == expected.size() - 1 && view_messages != messages_before) begin
+          error($sformatf("%s: the lock message came before the view %s", what, view_text(view)));
+        end
+        continue;
+      end
+      if (view != expected[index]) begin
+        fatal($sformatf("%s: view %s, expected %s", what, view_text(view), view_text(expected[index])));
+      end
+      $display("%s: %s at cycle %0d", what, view_text(view), cycle);
+      if (message_due && index == expected.size() - 1 && messages_sent == messages_before) begin
+        error($sformatf("%s: no lock message by the view %s", what, view_text(view)));
+      end
+      if (index == restore_at) begin
+        reg_write_word(ADDR_THRESHOLD, threshold);
+      end
+      index++;
+    end
+    if (messages_sent != messages_before + (message_due ? 1 : 0)) begin
+      error($sformatf("%s: %0d messages, expected %0d", what, messages_sent - messages_before, message_due ? 1 : 0));
+    end
+  endtask
+
+  // Slip the stream by `step` symbols while locked. The slipped frame reaches
+  // the bus 519 beats after the last lock message's reference beat. By then
+  // the capture that started with that message has ended, and the next one
+  // starts at least 16 verify reads later, so each capture holds a TS of one
+  // position. The verify of the next capture moves the candidate, and the
+  // lock message for the new position comes with its own LOCK_PASSES-th pass.
+  // Swapping the polarizations with the slip changes the template that the
+  // move must take from the verify.
+  task automatic slip_once(input int step, input logic [3:0] lock_passes, input bit with_miss, input bit swap,
+                           input bit disable_at_move);
+    view_t expected [$];
+    logic [1023:0] current [BEATS];
+    logic [31:0] peak_word;
+    logic [31:0] events;
+    logic [31:0] threshold;
+    logic [2:0] old_template;
+    logic [2:0] new_template;
+    int old_position;
+    int new_position;
+    int needed;
+    int peak;
+    string what;
+
+    old_position = scene_position;
+    new_position = wrap_position(scene_position + step);
+    what = $sformatf("slip from %0d to %0d", old_position, new_position);
+    $display("%s with LOCK_PASSES %0d, miss before it %0d, polarizations swapped %0d", what, lock_passes, with_miss,
+             swap);
+    rotate_into(-step);
+    if (swap) begin
+      for (int b = 0; b < BEATS; b++) begin
+        rotated_frame[b] = transform_beat(rotated_frame[b], 1'b1, 1'b0);
+      end
+    end
+    current = frame;
+    frame = rotated_frame;
+    score_offset(new_position, -1, peak, new_template);
+    frame = current;
+    if (peak != scene_verify_peak) begin
+      fatal($sformatf("%s: bench scores %0d at the new position, not %0d", what, peak, scene_verify_peak));
+    end
+    old_template = scene_later_template;
+    slip_beat = last_reference_beat + BEATS + 7;
+    slip_pending = 1'b1;
+
+    // a THRESHOLD that no verify passes, for one miss
+    threshold = shadow_threshold;
+    if (with_miss) begin
+      reg_write_word(ADDR_THRESHOLD, 32'h03ff_00ff);
+    end
+    if (lock_passes != shadow_counts[3:0]) begin
+      reg_write_word(ADDR_COUNTS, {shadow_counts[31:4], lock_passes});
+    end
+    if (beats_sent + 4 >= slip_beat) begin
+      fatal($sformatf("%s: set up at beat %0d, too late for beat %0d", what, beats_sent, slip_beat));
+    end
+    scene_position = new_position;
+    scene_later_template = new_template;
+    if (!disable_at_move) begin
+      arm_message(1'b1, {"lock after the ", what});
+    end
+
+    // before the slip: one more verify at the old position
+    expected.push_back(lock_view(old_position, slip_passes, 0, 1'b1, old_template));
+    if (with_miss) begin
+      expected.push_back(lock_view(old_position, slip_passes, 1, 1'b1, old_template));
+    end else begin
+      expected.push_back(lock_view(old_position, slip_passes + 1, 0, 1'b1, old_template));
+    end
+
+    // the move, then the passes at the new position
+    expected.push_back(lock_view(new_position, 0, 0, 1'b1, new_template));
+    needed = effective_count(lock_passes);
+    if (!disable_at_move) begin
+      for (int passes = 1; passes <= needed; passes++) begin
+        expected.push_back(lock_view(new_position, passes, 0, 1'b1, new_template));
+      end
+    end
+    follow_views(expected, !disable_at_move, with_miss ? 1 : -1, threshold, what);
+    slip_passes = needed;
+
+    if (disable_at_move) begin
+      // a loss message carries the moved position
+      arm_message(1'b0, {"loss on disable after the ", what});
+      expect_template = scene_later_template;
+      reg_write_word(ADDR_CONTROL, 32'h0);
+      wait_message(400);
+      wait_step(STEP_IDLE, 400);
+      return;
+    end
+
+    reg_read(ADDR_PEAK, peak_word);
+    if (signed_field(peak_word, 0, 11) != scene_verify_peak || signed_field(peak_word, 16, 11) != candidate_average) begin
+      error($sformatf("%s: PEAK %h, expected verify peak %0d and the search's average %0d", what, peak_word,
+                      scene_verify_peak, candidate_average));
+    end
+    reg_read(ADDR_EVENTS, events);
+    if (int'(events[31:16]) != messages_sent || int'(events[15:0]) != searches_seen) begin
+      error($sformatf("%s: EVENTS %h, expected %0d messages and %0d searches", what, events, messages_sent,
+                      searches_seen));
+    end
+  endtask
+
+  typedef struct {
+    int step;
+    logic [3:0] lock_passes;
+    bit with_miss;
+    bit swap;
+    bit disable_at_move;
+  } slip_t;
+
+  // The searched frame peaks one offset after the TS of every later frame, so
+  // the first verify moves the candidate and the lock message carries the
+  // later position. Slips then walk the lock across the buffer wrap, through
+  // the last group and over the edge below it, and the last one is cut by
+  // a disable after its move.
+  task automatic test_slip();
+    view_t expected [$];
+    slip_t plan [$];
+    int boundary;
+    int walk;
+    load_case("ts_32767", 1'b1, 1'b0, SYMBOLS - 1, KEEP_BOTH);
+    stream_mode = STREAM_OFF;
+    start_run(1'b1);
+    check_id();
+    boundary = lanes * (search_groups() - 1) - 1;
+    walk = SYMBOLS - 1 - boundary;
+    watchdog_cycles = cycle + lock_budget() + (walk + 6) * 6 * (BEATS + 100);
+    start_stream(STREAM_FULL);
+    expect_search(1'b1);
+    wait_step(STEP_SEARCH, 3000);
+
+    // later frames: the TS one symbol earlier
+    load_case("ts_32767", 1'b1, 1'b0, 0, KEEP_BOTH);
+    wait_search_decision(search_budget());
+    if (candidate_offset != 0) begin
+      fatal($sformatf("the search took offset %0d, not 0", candidate_offset));
+    end
+    arm_message(1'b1, "lock after a move from 0 to 32767");
+    expected.push_back(lock_view(0, 0, 0, 1'b0, candidate_template));
+    expected.push_back(lock_view(SYMBOLS - 1, 0, 0, 1'b0, scene_later_template));
+    for (int passes = 1; passes <= effective_count(shadow_counts[3:0]); passes++) begin
+      expected.push_back(lock_view(SYMBOLS - 1, passes, 0, passes == effective_count(shadow_counts[3:0]),
+                                   scene_later_template));
+    end
+    follow_views(expected, 1'b1, -1, shadow_threshold, "acquisition");
+    slip_passes = effective_count(shadow_counts[3:0]);
+
+    // Across the wrap and back, then down through the last group to its lane
+    // 0, over the edge to lane P - 1 of the group below, and back. The last
+    // slip swaps the polarizations and is cut by a disable after its move.
+    plan.push_back('{1, 4'd2, 1'b0, 1'b0, 1'b0});
+    plan.push_back('{-1, 4'd2, 1'b1, 1'b0, 1'b0});
+    for (int n = 0; n < walk - 1; n++) begin
+      plan.push_back('{-1, n % 3 == 1 ? 4'd0 : 4'd1, 1'b0, 1'b0, 1'b0});
+    end
+    plan.push_back('{-1, 4'd3, 1'b0, 1'b0, 1'b0});
+    plan.push_back('{1, 4'd2, 1'b0, 1'b0, 1'b0});
+    plan.push_back('{-1, 4'd3, 1'b0, 1'b1, 1'b1});
+    for (int n = 0; n < plan.size(); n++) begin
+      slip_once(plan[n].step, plan[n].lock_passes, plan[n].with_miss, plan[n].swap, plan[n].disable_at_move);
+    end
+    if (scene_position != boundary || buffer_position(scene_position) % lanes != lanes - 1) begin
+      fatal($sformatf("the slips ended at %0d, not at lane %0d of group %0d", scene_position, lanes - 1,
+                      search_groups() - 2));
+    end
+    check_register(ADDR_STATUS, {16'd0, 4'd0, 4'd0, 2'd0, 1'b0, 1'b0, 2'(STEP_IDLE)}, "STATUS after disable");
+  endtask
+
   // Release rst_n so that the beat sampled on the third edge after it, the
   // first the block accepts, is the given frame line of a full-rate stream.
   task automatic release_main_reset_on_line(input int line);
@@ -1452,6 +1823,160 @@ module tsa_tb;
     check_lock();
     if (wrap_position(first_offset - candidate_offset) != 2 * LANES) begin
       error($sformatf("candidate offsets %0d and %0d after releases two beats apart", first_offset, candidate_offset));
+    end
+
+    reset_sweep();
+  endtask
+
+  // Main reset during a THRESHOLD access
+  //
+  // Clk edges are numbered by `cycle`. The request is raised after edge Q, rst_n
+  // falls after edge F and rises after edge R, and the master samples reg_ack
+  // after edge A. The main domain is in reset from edge F + 3 to R + 2 and
+  // performs an access after the reset from edge R + 3 on. The bridge samples
+  // the request on a reg_clk edge at least 3.7 ns after Q, so the main side
+  // cannot perform it before edge Q + 5. An acknowledge needs at least one
+  // reg_clk period to reach the port, so a normal access of latency L was
+  // performed by edge Q + L - 3.
+
+  localparam logic [31:0] SWEEP_VALUE = 32'h03ef_00df;
+  localparam logic [31:0] SWEEP_BEFORE = 32'h0155_00aa;
+
+  int sweep_before = 0;
+  int sweep_pending = 0;
+  int sweep_either = 0;
+  int sweep_taken = 0;
+  int sweep_acked_in_reset [2];
+
+  task automatic reset_during_access(input bit write, input int offset, input int low_edges);
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit done;
+    bit performed_before;
+    bit pending;
+    bit taken;
+    int latency;
+    int unsigned request_cycle;
+    int unsigned fall_cycle;
+    int unsigned rise_cycle;
+    int unsigned ack_cycle;
+    string kind;
+    string what;
+
+    // the value before the reset, and a normal access for the latency
+    previous = write ? SWEEP_BEFORE : SWEEP_VALUE;
+    reg_write_word(ADDR_THRESHOLD, previous);
+    reg_read(ADDR_THRESHOLD, data);
+    latency = int'(access_end_cycle - access_start_cycle);
+    if (data !== previous) begin
+      error($sformatf("THRESHOLD %h before the reset, written %h", data, previous));
+    end
+
+    fork
+      reg_transfer(write, ADDR_THRESHOLD, SWEEP_VALUE, ACK_CYCLES, data, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk);
+        repeat (offset) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        fall_cycle = cycle;
+        forget_state();
+        repeat (low_edges) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        rise_cycle = cycle;
+      end
+    join
+    if (!done) begin
+      fatal("an access was cut by a main reset");
+    end
+    request_cycle = access_start_cycle;
+    ack_cycle = access_end_cycle;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    what = $sformatf("%s at reset offset %0d, %0d edges low (request %0d, reset %0d to %0d, acknowledge %0d)",
+                     kind, offset, low_edges, request_cycle, fall_cycle, rise_cycle, ack_cycle);
+    while (cycle < rise_cycle + 4) begin
+      @(posedge clk);
+    end
+    reg_read(ADDR_THRESHOLD, after);
+
+    // what the access did: performed before the reset, or after it
+    performed_before = fall_cycle + 4 >= request_cycle + latency;
+    pending = fall_cycle + 3 <= request_cycle + 5;
+    if (write) begin
+      if (after !== DEFAULT_THRESHOLD && after !== SWEEP_VALUE) begin
+        error($sformatf("%s: THRESHOLD %h, neither the reset value nor the written one", what, after));
+      end
+      taken = after === SWEEP_VALUE;
+    end else begin
+      if (data !== previous && data !== DEFAULT_THRESHOLD) begin
+        error($sformatf("%s: read %h, neither %h from before the reset nor %h after it", what, data, previous,
+                        DEFAULT_THRESHOLD));
+      end
+      if (after !== DEFAULT_THRESHOLD) begin
+        error($sformatf("%s: THRESHOLD %h after the reset", what, after));
+      end
+      taken = data === DEFAULT_THRESHOLD;
+    end
+    if (performed_before && pending) begin
+      fatal($sformatf("%s: the latency of %0d cycles leaves no room for the sweep", what, latency));
+    end
+    if (performed_before) begin
+      sweep_before++;
+      if (taken) begin
+        error($sformatf("%s: performed before the reset, but its result is that of an access after it", what));
+      end
+      if (ack_cycle > request_cycle + latency + 2 || ack_cycle + 2 < request_cycle + latency) begin
+        error($sformatf("%s: performed before the reset, but acknowledged after %0d cycles, not about %0d", what,
+                        ack_cycle - request_cycle, latency));
+      end
+    end else if (pending) begin
+      sweep_pending++;
+      if (!taken) begin
+        error($sformatf("%s: pending at the reset, but its result is that of an access before it", what));
+      end
+    end else begin
+      sweep_either++;
+    end
+    if (taken) begin
+      sweep_taken++;
+      if (ack_cycle <= rise_cycle + 4) begin
+        error($sformatf("%s: performed after the reset, but acknowledged before the main domain left it", what));
+      end
+    end
+    if (ack_cycle >= fall_cycle + 3 && ack_cycle <= rise_cycle + 2) begin
+      sweep_acked_in_reset[write]++;
+    end
+  endtask
+
+  task automatic reset_sweep();
+    int latency;
+    logic [31:0] data;
+    stream_mode = STREAM_OFF;
+    watchdog_cycles = cycle + 60000;
+    reg_read(ADDR_ID, data);
+    latency = int'(access_end_cycle - access_start_cycle);
+    for (int write = 1; write >= 0; write--) begin
+      for (int low_edges = 2; low_edges <= 26; low_edges += 24) begin
+        for (int offset = 0; offset <= latency + 3; offset++) begin
+          reset_during_access(write == 1, offset, low_edges);
+        end
+      end
+    end
+    $display("main reset during an access: %0d performed before, %0d pending, %0d either, %0d taken after",
+             sweep_before, sweep_pending, sweep_either, sweep_taken);
+    $display("acknowledges during the reset: %0d of writes, %0d of reads", sweep_acked_in_reset[1],
+             sweep_acked_in_reset[0]);
+    if (sweep_acked_in_reset[1] == 0 || sweep_acked_in_reset[0] == 0) begin
+      error("no access performed before a main reset was acknowledged during it");
+    end
+    if (sweep_before == 0 || sweep_pending == 0) begin
+      error("the sweep missed the accesses performed before the reset or those pending at it");
     end
   endtask
 
@@ -1592,6 +2117,11 @@ module tsa_tb;
     for (int step = 0; step < 4 * (latency + 2); step++) begin
       cut_access(step % 3, 1'b0, step * reg_period / 4.0 + 0.05 + 0.11 * (step % 5),
                  (4 + step % 3) * reg_period + 0.37 * (step % 7));
+    end
+
+    // the shortest reset, over the same phases
+    for (int step = 0; step < 4 * (latency + 2); step++) begin
+      cut_access(step % 3, 1'b0, step * reg_period / 4.0 + 0.05 + 0.11 * (step % 5), 2.05 * reg_period);
     end
 
     // reset right after the acknowledge edge, and while the acknowledge falls
@@ -1801,6 +2331,7 @@ module tsa_tb;
       "positions": test_positions();
       "gaps": test_gaps();
       "reacquire": test_reacquire();
+      "slip": test_slip();
       "reset_main": test_reset_main();
       "reset_reg": test_reset_reg();
       "registers": test_registers();
