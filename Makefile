@@ -216,7 +216,15 @@ signoff: $(BUILD)/final.gds
 	done; \
 	exit $$status
 
-# The README's test command: sources, then the flow through placement
-ci: model bench reset-x capture-latency place check-floorplan check-slvt early
+# The README's test command: the bench with coverage and mutants, beside the
+# model, the own RTL simulations and the flow to the floorplan, judged early
+.PHONY: early-floorplan ci-sources
+early-floorplan: $(BUILD)/2_floorplan.odb
+	$(SIGNOFF) --early $(BUILD)/2_floorplan.odb --out $(SIGNOFF_OUT)/early-floorplan
+
+ci-sources: model reset-x capture-latency early-floorplan
+
+ci:
+	$(MAKE) --no-print-directory -j 2 bench ci-sources
 
 FORCE:

@@ -60,6 +60,13 @@ reason = "held by the register file while the acknowledge is high, and taken onl
 
 [power]
 mode = "func"
+# The locked state's continuous capture draws more at the west edge than a
+# search does, so power and IR drop are signed off on the workload run's
+# window of back-to-back captures. At placement (run 05's grid on run 04's
+# placement) capture gave 2.44% and 2.59%, search 2.15% and 1.93%.
+workload = "test=workload"
+from_ns = "capture_window_start_ns"
+to_ns = "capture_window_end_ns"
 # Bump points of each rail for the 177.714 x 266.490 um die, as printed by
 # 'make bumps' (flow/tsa/bumps.tcl). They move with the outline until it is
 # frozen.

@@ -32,8 +32,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 0 [get_ports scan_en]
 
-# New and resized cells only are legalized, and every net on them is routed
-# again. The rest keep their places and wires.
+# New and resized cells only are legalized. The rest keep their places.
 set changed {}
 set kept_status [dict create]
 foreach inst [$block getInsts] {
@@ -49,22 +48,19 @@ detailed_placement
 dict for {name status} $kept_status {
   [$block findInst $name] setPlacementStatus $status
 }
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+global_route -end_incremental
+puts "eco: [llength $changed] cells added or resized"
+
+# Every signal wire is routed again on its guides. A route of the changed
+# nets alone stops on pins beside the new cells for which the router has no
+# access point (DRT-1231), and the rest keep their guides, so the result
+# stays close to the routed stage's.
+if {[llength $changed] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-global_route -end_incremental
-puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets to route again"
-
-if {[dict size $rerouted] > 0} {
   set drc_report $report_dir/7_eco.drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
   set violations 0
