@@ -302,7 +302,7 @@ foreach inst [$block getInsts] {
 check {$plain_flops == 0} "$plain_flops flops without scan"
 check {$scan_flops > 0 && ($enables_open == $scan_flops || $enables_on_scan_en == $scan_flops)} \
   "$scan_flops scan flops: SE reaches scan_en at $enables_on_scan_en, open at $enables_open"
-puts "note  chains are not stitched by the committed flow, so chain order and clocks are not checked"
+puts "note  chain membership, clocks and synchronizer ends are checked by the placement stage as it stitches, and the shift of each chain by tests/chain_flush"
 
 puts [format "check_floorplan: %d checks, %d failed" $checks $failures]
 if {$failures > 0} {

@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
+# register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-addressed, so the two byte-address bits are not decoded, and no register field lies in write-data bits 12 to 15 or 26 to 31"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $block_dir/setup.tcl
+source $block_dir/clock.tcl
 
 # Timing on the routed stage's own extraction, so that the edits see the
 # slack that sign-off will see
@@ -24,6 +25,56 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Edits
+
+# Clock slew
+# Sign-off holds clock pins to 60 ps at TT. Routed leaf nets reached 67 ps
+# in run 04, against about 50 ps at the tree's estimate, so the driver of
+# each leaf net whose registers see more than routed_clock_slew_ps at SS is
+# sized up one step before hold is repaired.
+set upsizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+set db [ord::get_db]
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL"} {
+      dict lappend leaf_nets [$clock_net getName] [$inst getName]
+    }
+  }
+}
+set upsized 0
+dict for {net_name sinks} $leaf_nets {
+  set slowest 0.0
+  foreach sink $sinks {
+    set slowest [expr {max($slowest, [get_property [get_pins $sink/CLK] slew_max])}]
+  }
+  if {$slowest <= $routed_clock_slew_ps} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master_name [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
+  if {![dict exists $upsizes $master_name]} {
+    puts [format "eco: clock net %s reaches %.1f ps, driver %s has no larger size" $net_name $slowest $master_name]
+    continue
+  }
+  $driver swapMaster [$db findMaster [dict get $upsizes $master_name]]
+  incr upsized
+}
+puts "eco: $upsized clock drivers sized up"
+
 # Hold after routing, at both corners. The extraction gives the last few
 # paths a few picoseconds less than the global route's estimate did, most of
 # them on chain paths between clock-gate groups, so hold is repaired with
