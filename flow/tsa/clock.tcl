@@ -18,9 +18,6 @@ set clock_max_wire_length 60
 # Sign-off holds clock pins to 60 ps at TT. These slews come mostly from
 # wires and barely improve from SS to TT, so the flow holds 50 ps at SS.
 set clock_slew_target_ps 50
-# Routed leaf nets come out slower than the estimate, and the ECO stage sizes
-# up the driver of any whose registers see more than this at SS.
-set routed_clock_slew_ps 55
 
 # Balance
 # Clock gates and ungated leaf buffers of clk are moved to other taps of the

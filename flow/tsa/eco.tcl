@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $block_dir/setup.tcl
-source $block_dir/clock.tcl
 
 # Timing on the routed stage's own extraction, so that the edits see the
 # slack that sign-off will see
@@ -31,6 +30,7 @@ global_route -start_incremental
 # in run 04, against about 50 ps at the tree's estimate, so the driver of
 # each leaf net whose registers see more than routed_clock_slew_ps at SS is
 # sized up one step before hold is repaired.
+set routed_clock_slew_ps 55
 set upsizes {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
