@@ -142,7 +142,7 @@ run, and ``signoff/pending`` lists the checks that cannot pass yet.
        LOCK_PASSES passes (specification, sections "Verify" and "Lock and
        loss").
      - ``+test=slip``, which slips the stream by one symbol while locked and
-       starts an acquisition on a frame one symbol off (planned). The model
+       starts an acquisition on a frame one symbol off (in place). The model
        self-test's slip and candidate-move cases on ``ts_01007`` and
        ``ts_01008_slip`` for every P from 12 to 24 (in place).
    * - 10
@@ -159,13 +159,29 @@ run, and ``signoff/pending`` lists the checks that cannot pass yet.
        performed while the main domain is in reset. A pending request is
        performed after it, and an access performed before it completes with
        its write lost to the reset (*Interface of tsa*, "Main reset alone").
-     - ``+test=reset_main``, with a main reset at each phase of a write and of
-       a read (planned).
+     - ``+test=reset_main``, with a short and a long main reset at each clk
+       offset of a write and of a read (in place).
+   * - 11
+     - The grid was sized and checked with a search workload's average power,
+       in which capture takes 512 of about 33,300 cycles. Each capture runs
+       the front end for 488 ns, a steady load for the grid, and once locked
+       the block captures almost all the time. The west edge then draws far
+       more than the analysed current, and the drop can pass 3% in the normal
+       locked state while the report shows less.
+     - High
+     - The IR analysis at placement takes a capture window (front end and
+       capture unit clocked every cycle) and a search window, and fails if
+       either passes 3%. The grid was sized on the worse, capture, and
+       sign-off takes power from a window of back-to-back captures in the
+       workload run. Every macro keeps its 3 mW.
+     - ``make ir`` with both windows (in place). Sign-off's ``power`` and
+       ``ir`` checks on the capture window of ``+test=workload`` (in place).
 
 The design uses P = 12 instead of the plan's 16, which is a size choice within
 the allowed range of 12 to 24 and changes no unit, so it has no row of its own.
-Rows 9 and 10 were found after the plan was fixed. They change the verify rule
-and the main reset of the register handshake, but no unit or port.
+Rows 9 to 11 were found after the plan was fixed. They change the verify rule,
+the main reset of the register handshake and the power grid's sizing, but no
+unit or port.
 
 The bench runs named above that are in place exist in ``tb/tsa_tb.sv`` and are
 listed in ``design.json``, so sign-off's bench check runs every one of them.

@@ -17,9 +17,9 @@ Outline and layers
 ------------------
 
 The outline is a rectangle with a width to height ratio of 1:1.5, sized at the
-floorplan for 48% starting utilization, and it is frozen with the RTL. In the
-current build the die is 177.714 x 266.490 um and the core is inset by 0.864 um
-in x and 2.160 um in y (floorplan stage, ``build/tsa/logs/2_floorplan.log``).
+floorplan for 48% starting utilization, and it is frozen with the RTL. The die
+is 177.714 x 266.490 um (47,359 um2) and the core is inset by 0.864 um in x and
+2.160 um in y (floorplan stage of runs 04 and 05).
 All coordinates in these notes are in um from the lower-left corner of the die,
 which is the block's origin, for the block placed unrotated.
 
@@ -36,8 +36,7 @@ Pins
 Signal pins touch the die edge. Pins on the west and east edges are on M4
 (0.240 x 0.024 um) and pins on the north and south edges on M5
 (0.024 x 0.240 um). The positions below are pin centres in the power-grid stage
-database of the current build (``build/tsa/3_pdn.odb``), and they move with the
-outline until it is frozen.
+database (``build/tsa/3_pdn.odb``) of the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +124,10 @@ rail has a point at every pairing of its x and y values:
      - 26.360, 76.360, 126.360, 176.360
      - 45.752, 95.752, 145.752, 195.752, 245.752
 
-These points depend on the outline, which is not frozen yet. Chip integration
-must confirm the lattice, its offset and the block's position on it against the
-chip's bump map once the outline is frozen.
+These are the points of the frozen outline. Chip integration must confirm the
+lattice, its offset and the block's position on it against the chip's bump map.
+Each supply pin is the square where an M6 and an M7 strap of its rail cross at
+a point, 20 pins a rail, and the block has no other supply pin.
 
 IR budget
 ---------
@@ -230,8 +230,11 @@ The chains are stitched by location after global placement. No chain mixes
 clocks, and none ends on a synchronizer's first stage. The ASAP7 scan flop
 (SDFH) has only an inverted output, so the data inverts at every flop, and the
 pattern generator must take each chain's length and polarity from the stitched
-netlist. Stitching is not in the flow yet, and until it is ``scan_out`` is tied
-low.
+netlist. The placement stage writes the order of every chain to
+``build/tsa/reports/scan_chains.txt`` (position 0 next to ``scan_in``), and
+``tests/chain_flush/run.sh`` shifts a stream through every chain of the final
+netlist. In run 04 the chains hold 653 or 654 flops on ``clk`` and 73 on
+``reg_clk``.
 
 SRAM model
 ----------
@@ -246,46 +249,37 @@ drop, is an estimate.
 Hand-off views
 --------------
 
-The flow currently ends at placement. The Makefile builds the following views,
-and the rest are not built yet.
+``make views`` writes the views from the final database into
+``build/tsa/views/``, and ``make signoff`` writes the IR report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 26 74
 
    * - View
      - Source
-     - State
    * - Stack derivation
      - ``scripts/derive_stack.py``, run by ``make kit`` into ``build/kit/``
-     - Built
-   * - Constraints by mode
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, both reading
-       ``constraints/common.sdc``
-     - Committed. They source the installed sign-off tool's ``sdc.tcl`` for the
-       mean clock arrival, so a stand-alone copy is not written yet.
-   * - Scan-inserted netlist
-     - ``make floorplan`` swaps every flop for a scan flop
-     - Chains not stitched, final netlist not written
-   * - IR report
-     - ``make ir`` writes ``build/tsa/reports/ir.txt`` and a drop map of both
-       rails from the placed database
-     - Placement-stage estimate with the timer's default activity. The sign-off
-       report needs a routed database.
    * - GDS
-     -
-     - Not built
+     - ``tsa.gds``, streamed by the final stage with the derived stack, and
+       checked for shapes on M8, M9, V7 and V8 by ``make gds-layers``
+   * - Scan-inserted netlist
+     - ``tsa.v``, written from the final database without tap and filler cells
+   * - Constraints by mode
+     - ``tsa.func.sdc`` and ``tsa.shift.sdc``, resolved from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc`` with the tree built
    * - LEF abstract
-     -
-     - Not built
-   * - Timing model (Liberty)
-     -
-     - Not built
-   * - Parasitics (SPEF)
-     -
-     - Not built
-
-``make signoff`` has no recipe in this checkout yet.
+     - ``tsa.lef`` (``write_abstract_lef``)
+   * - Timing model
+     - ``tsa_SS.lib``, ``tsa_TT.lib`` and ``tsa_FF.lib``, each written in a session
+       of its own with only that corner loaded, because with several corners
+       loaded the fast model takes the slow clock-to-output. The models leave
+       out the driving cell at the inputs, which the chip supplies.
+   * - Parasitics
+     - ``final.spef``, extracted from the final database
+   * - IR report
+     - ``build/signoff/tsa/ir/`` of the sign-off run, and ``make ir`` for the
+       capture and search windows at placement
 
 Open integration items
 ----------------------
@@ -294,9 +288,6 @@ Open integration items
   confirmed against the chip's bump map for the frozen outline.
 - The product TS must be supplied, and the template table and tests regenerated
   from it as described above.
-- The power-grid stage of the current build also leaves one more supply pin
-  on each rail, with 64 shapes where the M7 straps meet the north and south die
-  edges (``build/tsa/3_pdn.odb``). These are not feed points and must be gone
-  before the LEF abstract is written.
-- GDS, LEF, timing model, stitched netlist, parasitics and stand-alone
-  constraints are still to be built.
+- The views have been written from run 04, whose RTL predates the last two
+  RTL changes, and not yet from run 05. The timing models have not been read
+  back into a top-level timing run.

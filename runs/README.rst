@@ -58,17 +58,31 @@ FF. Area is standard cells without taps, fill or macros.
      - not run
      - 120,440, 16,572 um2
      - `03-placement.rst`
+   * - 04, first full pass
+     - 688ff3a (RTL), 147e6ab (ECO)
+     - GDS, whole sign-off run
+     - +38.7
+     - 0
+     - +1.1
+     - 0
+     - 6 markers
+     - 127,088, 17,193 um2
+     - `04-first-full-pass.rst`
 
 Run 02a also gave the static IR drop at placement, 8.37% (VDD) and 8.55%
 (VSS), and run 02b 4.24% and 4.48%, both against a limit of 3%.
 
-A trial of the stages after placement ran on a copy of run 02a's placement,
-with the scan stitching, clock-tree and routing scripts (``flow/scan_stitch.tcl``,
-``flow/cts.tcl``, ``flow/tsa/clock.tcl``, ``flow/route.tcl``) at an earlier
-state than the one committed. These scripts are not yet called by ``make``, so
-the trial has no row. It stitched 15 chains of 653 or 654 flops on ``clk`` and
-one of 73 on ``reg_clk``. After the clock tree, setup slack at SS was +18.1 ps,
-hold +6.1 ps at SS and +3.6 ps at FF, with a skew of 93 ps at SS and every port
-register inside sign-off's window. Global routing had no overflow, setup slack
-at SS was +13.1 ps and hold at FF +4.6 ps, and antenna repair found no
-violation. Detailed routing had not finished when this table was written.
+Before run 04, a trial of the stages after placement ran on a copy of run
+02a's placement with earlier versions of the scan, clock-tree and routing
+scripts. Run 04 repeats those stages with the committed flow, so the trial has
+no row.
+
+Run 05 is the frozen RTL (commit 0e52349) with the resized grid. Its placement
+gave a static IR drop of 2.41% (VDD) and 2.51% (VSS) in the capture window and
+2.15% and 1.94% in the search window (``make ir``). Its clock tree gave +17.8 ps
+of setup slack at SS and +0.6 ps of hold at FF, and its global route had no
+overflow with +7.7 ps at SS and -1.5 ps of hold at FF before detailed routing.
+It has no row until it reaches sign-off.
+
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
+by ``signoff run signoff/tsa.toml --record``.

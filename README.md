@@ -10,35 +10,48 @@ M7 at 1.05 GHz. The method is differential phase correlation (*Differential
 Phase Frame Synchronization for Coherent Transponders*, IEEE Photonics
 Technology Letters, 2013).
 
-![Placement of tsa](runs/03-placement.png)
+![Routed tsa](runs/04-routed.png)
 
-The picture is the placed block of run 03 (flops coloured by unit: front end
+The picture is the routed block of run 04 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple).
 
-**Status: not signed off.** The block is placed; clock tree, routing, GDS and
-the full sign-off run are open (see "Open items").
+**Status: not signed off.** Run 04 took the trial RTL to GDS and through a
+whole sign-off run in both modes. Every check passed but four: static IR
+drop, one DRC rule at two feed-point pins, clock slew at nine register pins,
+and twelve unread register-port inputs that were not yet listed. The fixes
+are in the flow and the configuration, and run 05, the frozen RTL with the
+resized grid, is on its way through the flow (see "Open items").
+
+**RTL freeze.** The RTL is frozen at commit 0e52349 (files of `design.json`),
+with the outline: die 177.714 x 266.490 um (47,359 um2, width to height
+1:1.4995), core 175.986 x 262.170 um. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from run 03 (commit 358eada, the CI path on a fresh clone) unless
-a row names another run.
+Figures come from run 04 (RTL of commit 688ff3a, flow of 147e6ab, sign-off
+`signoff run signoff/tsa.toml`) unless a row names another run or commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | worst setup slack +45.4 ps after placement, ideal clocks | 03 |
-| Placed standard cells | about 50,000 | 120,440 at P = 12 (16,572 um2) | 03 |
+| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +38.7 ps at SS; hold +11.4 ps at SS, +1.1 ps at FF; both modes pass | 04 |
+| Placed standard cells | about 50,000 | 127,088 (115,017 logic) at P = 12, 17,193 um2 | 04 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
-| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | bench `workload`, commit 4ecd82f |
-| Capture latency | at most 5 cycles | 4 cycles (RTL) | `make capture-latency`, commit 4ecd82f |
-| Starting utilization | 48% | 48.01% | 03 |
-| Outline | width:height 1:1.5 | 177.7 x 266.5 um (1:1.4995) | 03 |
-| SLVT share | at most 28% of cells | 0% | 03, `make check-slvt` |
-| Static IR drop | at most 3% per rail at TT | 4.24% VDD, 4.48% VSS at placement, estimated power | 02b |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | no GDS yet | |
-| Bench | self-checking, every run passes | 10 of 10 runs pass | signoff `bench`, commit 4ecd82f |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | signoff `mutants`, commit 4ecd82f |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff `coverage`, commit 4ecd82f |
+| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 04; bench of d2af998 |
+| Capture latency | at most 5 cycles | 4 cycles (RTL) | `make capture-latency`, d2af998 |
+| Starting utilization | 48% | 48.01% | 04 |
+| Outline | width:height 1:1.5 | 177.714 x 266.490 um (1:1.4995) | 04 |
+| SLVT share | at most 28% of cells | 0.03% | 04, `scripts/check_slvt.tcl` |
+| Static IR drop | at most 3% per rail at TT | 3.52% VDD, 3.05% VSS (first grid, whole workload); 2.41% and 2.51% at placement on the resized grid, capture window | 04; 05 (`make ir`) |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 04, `scripts/check_gds_layers.py` |
+| DRC, LVS | no error beyond a stock block's | 6 markers of M7.AUX.3 at two feed-point pins; LVS passes | 04 |
+| Clock tree | slew at most 60 ps at TT; port registers near the mean | 67.2 ps at 9 of 9,878 pins; skew 91.7 ps at SS, port registers within 39 ps of the mean | 04 |
+| Power | (reported) | 143.9 mW, whole workload run | 04 |
+| Scan | 16 chains, every one shifts | 15 of 653 or 654 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 04, `tests/chain_flush/run.sh` |
+| Bench | self-checking, every run passes | 11 of 11 runs pass | signoff `bench`, d2af998 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | signoff `mutants`, d2af998 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff `coverage`, d2af998 |
 
 ## Building and testing
 
@@ -46,17 +59,24 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/tsa.toml --only
-lock,design,bench,coverage,mutants`, the own simulations (four-state reset, capture latency),
-the flow through placement with its checks (no unconstrained endpoint, no
-constraint that matches nothing, legal macros, every supply pin connected),
-`signoff run --early` on the placed database, and the floorplan and scan target
-check.
+It runs the bench with coverage and mutants (`signoff run signoff/tsa.toml
+--only lock,design,bench,coverage,mutants`) beside the model's self-test, the
+own RTL simulations (four-state reset, capture latency) and the flow to the
+floorplan with `signoff run --early` on it.
 
-Other targets: `make place` (synthesis to detailed placement, one database per
-stage under `build/tsa/`), `make ir` (static IR drop at placement), `make
-congestion`, `make images` and `make bumps` (the feed points of the current
-outline). `build/` may be a link to a cache folder.
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the own
+checks (capture latency, four-state reset, chain flush, floorplan and pin
+check on the final database, SLVT share, GDS layers, clock report) and the
+whole sign-off run, recorded in `runs/signoff.csv`. An own check that fails
+must stand in `signoff/pending` as `own:NAME`. The flow's stages are also
+targets on their own: `make synth`, `floorplan`, `pdn`, `place`, `cts`,
+`route`, `eco` and `final`, one database per stage under `build/tsa/`, each
+rerun when the content of its inputs changes. `make views` writes the hand-off
+views (LEF, netlist, a timing model per corner, each mode's SDC, SPEF and GDS)
+into `build/tsa/views/`. `make ir` gives the static IR drop at placement in a
+capture and a search window, and `make congestion`, `make images` and `make
+bumps` give the congestion, the pictures and the feed points. The flow runs
+with 8 threads (`NUM_THREADS`). `build/` may be a link to a cache folder.
 
 Tools the project needs: `signoff` (the sign-off command, version 1.6d),
 OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with
@@ -82,37 +102,46 @@ derived from it at build time by `scripts/derive_stack.py`.
 ## Open items
 
 Closed: the specification and interface, the reference model and its cases,
-the full RTL at P = 12, the self-checking bench (10 runs, coverage and mutants
-pass), constraints for both modes, the flow through detailed placement on the
-designed floorplan with the power grid fed at the bump points, and CI.
+the full RTL at P = 12 (frozen), the self-checking bench (11 runs, coverage and
+mutants pass), constraints for both modes, the whole flow to GDS with scan
+stitching, clock tree, routing and ECO, the hand-off views, the own checks,
+`make signoff`, and a whole sign-off run in both modes (run 04).
 
-Open, each with its figure in `signoff/pending` where sign-off judges it:
+Open, each with its figure in `signoff/pending`:
 
-- Static IR drop at placement is 4.2% (VDD) and 4.5% (VSS) with estimated
-  power, against 3% (run 02). The grid still has room on M6 and M7.
-- The clock tree, routing, GDS, hand-off views and the full sign-off run are
-  not part of `make` yet. Scripts for scan stitching, the clock tree, routing
-  and the final database exist as work in progress (`flow/scan_stitch.tcl`,
-  `flow/cts.tcl`, `flow/tsa/clock.tcl`, `flow/route.tcl`, `flow/final.tcl`,
-  `flow/gds.py`, `scripts/report_clock.tcl`). A trial on a copy of run 02a
-  reached detailed routing with positive slack at SS and FF (see
-  `runs/README.rst`); it is not a run of the committed flow. `make signoff`
-  does not exist yet.
-- The scan chains are not stitched in the committed flow, so the chain part of
-  the floorplan check and the shift simulation are not run.
-- The placed design holds about 120,000 standard cells, 2.4 times the plan's
+- Run 05, the frozen RTL with the resized grid and the ECO stage's clock
+  sizing, has not reached a whole sign-off run. Until it does, the figures
+  above are those of the trial RTL, and the IR, DRC and clock-slew fixes are
+  not shown to work on a routed database.
+- Static IR drop was 3.52% (VDD) and 3.05% (VSS) in run 04 on the first grid,
+  with the whole workload's power. The resized grid gives 2.41% and 2.51% at
+  placement in the capture window, which sign-off now takes its power from.
+- DRC found 6 markers of M7.AUX.3 at two VSS feed-point pins in run 04, on the
+  98 of 486 windows that the deck sampled. The pins are now strap crossings.
+- Clock slew reached 67.2 ps at TT on 9 register pins in run 04, against 60.
+  The ECO stage now sizes up the drivers of slow leaf nets.
+- Sign-off judges IR drop on one window. The search window is analysed only at
+  placement (`make ir`).
+- The placed design holds about 127,000 standard cells, 2.5 times the plan's
   estimate of 50,000, because the 128 differential units of the front end take
   about 400 cells each (run 01). P = 12 is the nearest the allowed range comes.
-- The IR estimate adds 3 mW for each macro on top of the macro's own Liberty
-  power (about 3 mW), as sign-off's `macro_mw` is added to each instance. If
-  the specification's 3 mW is the whole macro power, the estimate is 48 mW
-  high.
+- Sign-off adds 3 mW to each macro on top of its own Liberty power (about 3 mW),
+  as `macro_mw` is defined. If the specification's 3 mW is the whole macro
+  power, power and IR drop are about 48 mW high.
 - The TS templates come from the specification's generator until the product's
   TS is supplied (see *Integration notes for tsa*).
-- CI takes about an hour, more than the 20 minutes it aims at: the bench with
-  its mutants takes about 16 minutes and the flow through placement about 40.
-- Five mutants survive the bench, within the allowance, and each is still to
-  get a better test: bit 7 of the lock's cycle counter inverted
-  (`tsa_lock.sv`), the even bank's chip enable stuck at 1 (`tsa_capture.sv`,
-  drawn twice), the window's `lane_first` reset stuck (`tsa_window.sv`), and
-  one pair comparison of a lane's best-of-eight stuck at 0 (`tsa_lane.sv`).
+- The timing models have not been read back into a timing run at the top.
+- Three mutants survive the bench, within the allowance, and no test at the
+  ports is known to catch them: bit 7 of the lock's cycle counter inverted
+  (`tsa_lock.sv`, a search has one length at P = 12), the even bank's chip
+  enable stuck at 1 (`tsa_capture.sv`, drawn twice, extra idle reads only), and
+  the window's `lane_first` reset stuck (`tsa_window.sv`, high for one cycle
+  inside a reset while the lanes are gated). A control mutant in the lock's
+  candidate-template load (`tsa_lock.sv`) also survives, since the peak detector
+  gives no decision while idle or capturing.
+- A candidate whose verify peak alternates between two neighbouring offsets
+  keeps moving and does not lock. This was not seen at the noise level of the
+  test frames and is not tested at lower signal-to-noise.
+- The four-state reset test ties `reg_req` low and does not see the register
+  acknowledge. If only `rst_n` is applied at power-up, the acknowledge stays
+  unknown until `reg_rst_n` is applied, as the specification states.
