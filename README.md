@@ -62,7 +62,8 @@ The test command, which CI runs from `.ci/run`:
 It runs the bench with coverage and mutants (`signoff run signoff/tsa.toml
 --only lock,design,bench,coverage,mutants`) beside the model's self-test, the
 own RTL simulations (four-state reset, capture latency) and the flow to the
-floorplan with `signoff run --early` on it.
+floorplan with `signoff run --early` on it. On a fresh clone of commit 1a6b716
+with an empty HOME and `NUM_THREADS=4`, `.ci/run` passed in 13 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the own
 checks (capture latency, four-state reset, chain flush, floorplan and pin
