@@ -82,7 +82,12 @@ gave a static IR drop of 2.41% (VDD) and 2.51% (VSS) in the capture window and
 2.15% and 1.94% in the search window (``make ir``). Its clock tree gave +17.8 ps
 of setup slack at SS and +0.6 ps of hold at FF, and its global route had no
 overflow with +7.7 ps at SS and -1.5 ps of hold at FF before detailed routing.
-It has no row until it reaches sign-off.
+The ECO stage sized up 2 clock leaf drivers and added 61 hold buffers, and the
+final stage gave +41.2 ps of setup slack at SS, +1.3 ps of hold at SS and
++2.5 ps at FF, a clock pin slew of at most 51.0 ps at SS and a skew of 77.0 ps,
+with 127,339 cells (17,204 um2). The floorplan check (115 of 115), the SLVT
+share (0.02%), the GDS layer check, capture latency and the four-state reset
+test pass on it. It has no row until it reaches sign-off.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run signoff/tsa.toml --record``.
