@@ -73,20 +73,19 @@ mode = "func"
 workload = "test=workload"
 from_ns = "capture_window_start_ns"
 to_ns = "capture_window_end_ns"
-# Bump points of each rail for the 177.714 x 266.490 um die, as printed by
-# 'make bumps' (flow/tsa/bumps.tcl). They move with the outline until it is
-# frozen.
+# Bump points of each rail for the frozen 177.606 x 266.490 um die, as
+# printed by 'make bumps' (flow/tsa/bumps.tcl).
 sources.VDD = [
-    ["M7", 1.360, 20.752], ["M7", 1.360, 70.752], ["M7", 1.360, 120.752], ["M7", 1.360, 170.752],
-    ["M7", 1.360, 220.752], ["M7", 51.360, 20.752], ["M7", 51.360, 70.752], ["M7", 51.360, 120.752],
-    ["M7", 51.360, 170.752], ["M7", 51.360, 220.752], ["M7", 101.360, 20.752], ["M7", 101.360, 70.752],
-    ["M7", 101.360, 120.752], ["M7", 101.360, 170.752], ["M7", 101.360, 220.752], ["M7", 151.360, 20.752],
-    ["M7", 151.360, 70.752], ["M7", 151.360, 120.752], ["M7", 151.360, 170.752], ["M7", 151.360, 220.752],
+    ["M7", 1.296, 20.752], ["M7", 1.296, 70.752], ["M7", 1.296, 120.752], ["M7", 1.296, 170.752],
+    ["M7", 1.296, 220.752], ["M7", 51.296, 20.752], ["M7", 51.296, 70.752], ["M7", 51.296, 120.752],
+    ["M7", 51.296, 170.752], ["M7", 51.296, 220.752], ["M7", 101.296, 20.752], ["M7", 101.296, 70.752],
+    ["M7", 101.296, 120.752], ["M7", 101.296, 170.752], ["M7", 101.296, 220.752], ["M7", 151.296, 20.752],
+    ["M7", 151.296, 70.752], ["M7", 151.296, 120.752], ["M7", 151.296, 170.752], ["M7", 151.296, 220.752],
 ]
 sources.VSS = [
-    ["M7", 26.360, 45.752], ["M7", 26.360, 95.752], ["M7", 26.360, 145.752], ["M7", 26.360, 195.752],
-    ["M7", 26.360, 245.752], ["M7", 76.360, 45.752], ["M7", 76.360, 95.752], ["M7", 76.360, 145.752],
-    ["M7", 76.360, 195.752], ["M7", 76.360, 245.752], ["M7", 126.360, 45.752], ["M7", 126.360, 95.752],
-    ["M7", 126.360, 145.752], ["M7", 126.360, 195.752], ["M7", 126.360, 245.752], ["M7", 176.360, 45.752],
-    ["M7", 176.360, 95.752], ["M7", 176.360, 145.752], ["M7", 176.360, 195.752], ["M7", 176.360, 245.752],
+    ["M7", 26.296, 45.752], ["M7", 26.296, 95.752], ["M7", 26.296, 145.752], ["M7", 26.296, 195.752],
+    ["M7", 26.296, 245.752], ["M7", 76.296, 45.752], ["M7", 76.296, 95.752], ["M7", 76.296, 145.752],
+    ["M7", 76.296, 195.752], ["M7", 76.296, 245.752], ["M7", 126.296, 45.752], ["M7", 126.296, 95.752],
+    ["M7", 126.296, 145.752], ["M7", 126.296, 195.752], ["M7", 126.296, 245.752], ["M7", 176.296, 45.752],
+    ["M7", 176.296, 95.752], ["M7", 176.296, 145.752], ["M7", 176.296, 195.752], ["M7", 176.296, 245.752],
 ]
