@@ -18,8 +18,9 @@ Outline and layers
 
 The outline is a rectangle with a width to height ratio of 1:1.5, sized at the
 floorplan for 48% starting utilization, and it is frozen with the RTL. The die
-is 177.714 x 266.490 um (47,359 um2) and the core is inset by 0.864 um in x and
-2.160 um in y (floorplan stage of runs 04 and 05).
+is 177.606 x 266.490 um (47,330 um2) and the core is inset by 0.864 um in x and
+2.160 um in y (floorplan stage of run 05). Run 04, on the RTL before the freeze,
+had a die 0.108 um wider.
 All coordinates in these notes are in um from the lower-left corner of the die,
 which is the block's origin, for the block placed unrotated.
 
@@ -36,7 +37,7 @@ Pins
 Signal pins touch the die edge. Pins on the west and east edges are on M4
 (0.240 x 0.024 um) and pins on the north and south edges on M5
 (0.024 x 0.240 um). The positions below are pin centres in the power-grid stage
-database (``build/tsa/3_pdn.odb``) of the frozen outline.
+database (``build/tsa/3_pdn.odb``) of run 05, on the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -45,31 +46,31 @@ database (``build/tsa/3_pdn.odb``) of the frozen outline.
    * - Edge
      - Layer
      - Ports, in order
-     - Centres in the current build
+     - Centres
    * - West
      - M4
      - ``sym_data[0]`` to ``sym_data[1023]``, south to north
-     - y = 25.980 to 258.636
+     - y = 21.660 to 244.956
    * - West
      - M4
      - ``sym_valid``
-     - y = 142.332
+     - y = 133.308
    * - East
      - M4
      - ``msg_valid``, ``msg_locked``, ``msg_template[0]`` to ``[2]``,
        ``msg_position[0]`` to ``[14]``, south to north
-     - y = 139.404 to 143.052
+     - y = 131.340 to 134.988
    * - South
      - M5
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
        ``reg_addr``, ``reg_wdata``, ``reg_rdata``, west to east, bit 0 of each
        bus first
-     - x = 136.092 to 149.100
+     - x = 129.372 to 141.900
    * - North
      - M5
      - ``scan_in[0]`` to ``[15]``, ``rst_n``, ``clk``, ``scan_en``,
        ``scan_out[0]`` to ``[15]``, west to east
-     - x = 91.548 to 96.924
+     - x = 86.076 to 91.500
    * - Area
      - M7
      - ``VDD``, ``VSS``
@@ -105,9 +106,9 @@ and run alone (``tclsh flow/tsa/bumps.tcl W H``) it prints the points of a die.
 ``make bumps`` prints the same list for the die of the floorplan database, in
 the form of the feed points of ``signoff/tsa.toml``.
 
-For the current outline the rule gives 4 columns and 5 rows, so 20 points a
-rail, with the VDD origin at (1.360, 20.752). The chip must place the block so
-that one of its VDD bumps lies at (1.360, 20.752) from the block's origin. Each
+For the frozen outline the rule gives 4 columns and 5 rows, so 20 points a
+rail, with the VDD origin at (1.296, 20.752). The chip must place the block so
+that one of its VDD bumps lies at (1.296, 20.752) from the block's origin. Each
 rail has a point at every pairing of its x and y values:
 
 .. list-table::
@@ -118,10 +119,10 @@ rail has a point at every pairing of its x and y values:
      - x (um)
      - y (um)
    * - VDD
-     - 1.360, 51.360, 101.360, 151.360
+     - 1.296, 51.296, 101.296, 151.296
      - 20.752, 70.752, 120.752, 170.752, 220.752
    * - VSS
-     - 26.360, 76.360, 126.360, 176.360
+     - 26.296, 76.296, 126.296, 176.296
      - 45.752, 95.752, 145.752, 195.752, 245.752
 
 These are the points of the frozen outline. Chip integration must confirm the

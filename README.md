@@ -24,8 +24,9 @@ are in the flow and the configuration, and run 05, the frozen RTL with the
 resized grid, is on its way through the flow (see "Open items").
 
 **RTL freeze.** The RTL is frozen at commit 0e52349 (files of `design.json`),
-with the outline: die 177.714 x 266.490 um (47,359 um2, width to height
-1:1.4995), core 175.986 x 262.170 um. From here on an RTL change needs a
+with the outline: die 177.606 x 266.490 um (47,330 um2, width to height
+1:1.5005), core 175.878 x 262.170 um (run 05's floorplan; run 04, on the RTL
+before the freeze, was 0.108 um wider). From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
