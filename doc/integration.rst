@@ -289,6 +289,5 @@ Open integration items
   confirmed against the chip's bump map for the frozen outline.
 - The product TS must be supplied, and the template table and tests regenerated
   from it as described above.
-- The views have been written from run 04, whose RTL predates the last two
-  RTL changes, and not yet from run 05. The timing models have not been read
-  back into a top-level timing run.
+- The views were written from run 05 and have not been read back into a
+  top-level timing run.

@@ -68,6 +68,16 @@ FF. Area is standard cells without taps, fill or macros.
      - 6 markers
      - 127,088, 17,193 um2
      - `04-first-full-pass.rst`
+   * - 05, frozen RTL
+     - 0e52349 (RTL), 5b8f52c (flow)
+     - GDS, whole sign-off run
+     - +42.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 127,339, 17,204 um2
+     - `05-frozen-rtl.rst`
 
 Run 02a also gave the static IR drop at placement, 8.37% (VDD) and 8.55%
 (VSS), and run 02b 4.24% and 4.48%, both against a limit of 3%.
@@ -77,17 +87,9 @@ Before run 04, a trial of the stages after placement ran on a copy of run
 scripts. Run 04 repeats those stages with the committed flow, so the trial has
 no row.
 
-Run 05 is the frozen RTL (commit 0e52349) with the resized grid. Its placement
-gave a static IR drop of 2.41% (VDD) and 2.51% (VSS) in the capture window and
-2.15% and 1.94% in the search window (``make ir``). Its clock tree gave +17.8 ps
-of setup slack at SS and +0.6 ps of hold at FF, and its global route had no
-overflow with +7.7 ps at SS and -1.5 ps of hold at FF before detailed routing.
-The ECO stage sized up 2 clock leaf drivers and added 61 hold buffers, and the
-final stage gave +41.2 ps of setup slack at SS, +1.3 ps of hold at SS and
-+2.5 ps at FF, a clock pin slew of at most 51.0 ps at SS and a skew of 77.0 ps,
-with 127,339 cells (17,204 um2). The floorplan check (115 of 115), the SLVT
-share (0.02%), the GDS layer check, capture latency and the four-state reset
-test pass on it. It has no row until it reaches sign-off.
+Run 05's placement gave a static IR drop of 2.41% (VDD) and 2.51% (VSS) in
+the capture window and 2.15% and 1.94% in the search window (``make ir``), and
+its whole sign-off run 2.37% and 2.48% on the routed database.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run signoff/tsa.toml --record``.

@@ -1,17 +1,21 @@
 name,figure,value
+tsa,bench_capture_window_end_ns,55018
+tsa,bench_capture_window_start_ns,43312
 tsa,bench_lanes,12
 tsa,bench_search_cycles,43720
-tsa,cell_area_um2,17193.2
-tsa,core_area_um2,46138.2
-tsa,die_area_um2,47359
+tsa,bench_search_window_end_ns,42117
+tsa,bench_search_window_start_ns,546
+tsa,cell_area_um2,17204
+tsa,core_area_um2,46109.9
+tsa,die_area_um2,47330.2
 tsa,excepted_endpoints,380
 tsa,exceptions,8
-tsa,hold_slack_ns,0.001125
+tsa,hold_slack_ns,0.001282
 tsa,max_delays_ns,0.952
 tsa,period_ns,0.952
-tsa,power_mw,143.867
+tsa,power_mw,144.123
 tsa,search_work,524640
-tsa,setup_slack_ns,0.038691
-tsa,synth_cells,122272
-tsa,timed_endpoints,41106
-tsa,wire_length_um,647972
+tsa,setup_slack_ns,0.042943
+tsa,synth_cells,122168
+tsa,timed_endpoints,41110
+tsa,wire_length_um,651551

@@ -10,18 +10,18 @@ M7 at 1.05 GHz. The method is differential phase correlation (*Differential
 Phase Frame Synchronization for Coherent Transponders*, IEEE Photonics
 Technology Letters, 2013).
 
-![Routed tsa](runs/04-routed.png)
+![Routed tsa](runs/05-routed.png)
 
-The picture is the routed block of run 04 (flops coloured by unit: front end
+The picture is the routed block of run 05 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
-brown; macros dark; M7 straps purple).
+brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: not signed off.** Run 04 took the trial RTL to GDS and through a
-whole sign-off run in both modes. Every check passed but four: static IR
-drop, one DRC rule at two feed-point pins, clock slew at nine register pins,
-and twelve unread register-port inputs that were not yet listed. The fixes
-are in the flow and the configuration, and run 05, the frozen RTL with the
-resized grid, is on its way through the flow (see "Open items").
+**Status: not signed off.** Run 05, the frozen RTL, went to GDS and through a
+whole sign-off run in both modes, and every item of every check passed. Its
+verdict was SIGNOFF FAIL only because the open-item list still held rows for
+the three misses of run 04 (IR drop, DRC at two feed-point pins, clock slew),
+which run 05 no longer has. Those rows are removed, and a whole run with the
+empty list has not been made yet.
 
 **RTL freeze.** The RTL is frozen at commit 0e52349 (files of `design.json`),
 with the outline: die 177.606 x 266.490 um (47,330 um2, width to height
@@ -31,28 +31,29 @@ reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from run 04 (RTL of commit 688ff3a, flow of 147e6ab, sign-off
-`signoff run signoff/tsa.toml`) unless a row names another run or commit.
+Figures come from run 05 (RTL of commit 0e52349, flow and sign-off
+configuration of 5b8f52c, `signoff run signoff/tsa.toml`) unless a row names
+another run or commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +38.7 ps at SS; hold +11.4 ps at SS, +1.1 ps at FF; both modes pass | 04 |
-| Placed standard cells | about 50,000 | 127,088 (115,017 logic) at P = 12, 17,193 um2 | 04 |
+| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +42.9 ps at SS; hold +1.3 ps at SS, +2.5 ps at FF; both modes pass | 05 |
+| Placed standard cells | about 50,000 | 127,339 (114,968 logic) at P = 12, 17,204 um2 | 05 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
-| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 04; bench of d2af998 |
-| Capture latency | at most 5 cycles | 4 cycles (RTL) | `make capture-latency`, d2af998 |
-| Starting utilization | 48% | 48.01% | 04 |
-| Outline | width:height 1:1.5 | 177.714 x 266.490 um (1:1.4995) | 04 |
-| SLVT share | at most 28% of cells | 0.03% | 04, `scripts/check_slvt.tcl` |
-| Static IR drop | at most 3% per rail at TT | 3.52% VDD, 3.05% VSS (first grid, whole workload); 2.41% and 2.51% at placement on the resized grid, capture window | 04; 05 (`make ir`) |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 04, `scripts/check_gds_layers.py` |
-| DRC, LVS | no error beyond a stock block's | 6 markers of M7.AUX.3 at two feed-point pins; LVS passes | 04 |
-| Clock tree | slew at most 60 ps at TT; port registers near the mean | 67.2 ps at 9 of 9,878 pins; skew 91.7 ps at SS, port registers within 39 ps of the mean | 04 |
-| Power | (reported) | 143.9 mW, whole workload run | 04 |
-| Scan | 16 chains, every one shifts | 15 of 653 or 654 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 04, `tests/chain_flush/run.sh` |
-| Bench | self-checking, every run passes | 11 of 11 runs pass | signoff `bench`, d2af998 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | signoff `mutants`, d2af998 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | signoff `coverage`, d2af998 |
+| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 05 |
+| Capture latency | at most 5 cycles | 4 cycles (RTL) | 05, `make capture-latency` |
+| Starting utilization | 48% | 47.99% | 05 |
+| Outline | width:height 1:1.5 | 177.606 x 266.490 um (1:1.5005) | 05 |
+| SLVT share | at most 28% of cells | 0.02% | 05, `make final-slvt` |
+| Static IR drop | at most 3% per rail at TT | 2.37% VDD, 2.48% VSS (capture window) | 05 |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 05, `make gds-layers` |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers on 98 of 486 windows; LVS passes | 05 |
+| Clock tree | slew at most 60 ps at TT; port registers near the mean | 46.5 ps; skew 77.0 ps at SS, port registers within 23.3 ps of the mean | 05 |
+| Power | (reported) | 144.1 mW in the capture window | 05 |
+| Scan | 16 chains, every one shifts | 15 of 653 or 654 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 05, `make chain-flush` |
+| Bench | self-checking, every run passes | 11 of 11 runs pass, on RTL and both netlists | 05 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 05 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 05 |
 
 ## Building and testing
 
@@ -107,23 +108,18 @@ Closed: the specification and interface, the reference model and its cases,
 the full RTL at P = 12 (frozen), the self-checking bench (11 runs, coverage and
 mutants pass), constraints for both modes, the whole flow to GDS with scan
 stitching, clock tree, routing and ECO, the hand-off views, the own checks,
-`make signoff`, and a whole sign-off run in both modes (run 04).
+`make signoff`, and whole sign-off runs in both modes (runs 04 and 05).
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Run 05, the frozen RTL with the resized grid and the ECO stage's clock
-  sizing, has not reached a whole sign-off run. Until it does, the figures
-  above are those of the trial RTL, and the IR, DRC and clock-slew fixes are
-  not shown to work on a routed database.
-- Static IR drop was 3.52% (VDD) and 3.05% (VSS) in run 04 on the first grid,
-  with the whole workload's power. The resized grid gives 2.41% and 2.51% at
-  placement in the capture window, which sign-off now takes its power from.
-- DRC found 6 markers of M7.AUX.3 at two VSS feed-point pins in run 04, on the
-  98 of 486 windows that the deck sampled. The pins are now strap crossings.
-- Clock slew reached 67.2 ps at TT on 9 register pins in run 04, against 60.
-  The ECO stage now sizes up the drivers of slow leaf nets.
-- Sign-off judges IR drop on one window. The search window is analysed only at
-  placement (`make ir`).
+- A whole sign-off run with the emptied `signoff/pending` has not been made,
+  so no run has ended in SIGNOFF PASS. `make signoff` has not run end to end
+  from a clean checkout either; its parts ran one at a time on run 05.
+- The DRC deck ran on 98 of the die's 486 windows. The rest is not checked.
+  The denser grid raised the stock-rule markers, which sign-off does not judge,
+  from 113,097 to 370,148.
+- Sign-off judges IR drop on the capture window only. The search window is
+  analysed only at placement (`make ir`, 2.15% and 1.94% in run 05).
 - The placed design holds about 127,000 standard cells, 2.5 times the plan's
   estimate of 50,000, because the 128 differential units of the front end take
   about 400 cells each (run 01). P = 12 is the nearest the allowed range comes.
@@ -133,6 +129,8 @@ Open, each with its figure in `signoff/pending`:
 - The TS templates come from the specification's generator until the product's
   TS is supplied (see *Integration notes for tsa*).
 - The timing models have not been read back into a timing run at the top.
+- The ECO stage routes every signal wire again (about 40 minutes), since a
+  route of the changed nets alone stopped on pins without access points.
 - Three mutants survive the bench, within the allowance, and no test at the
   ports is known to catch them: bit 7 of the lock's cycle counter inverted
   (`tsa_lock.sv`, a search has one length at P = 12), the even bank's chip
@@ -147,3 +145,5 @@ Open, each with its figure in `signoff/pending`:
 - The four-state reset test ties `reg_req` low and does not see the register
   acknowledge. If only `rst_n` is applied at power-up, the acknowledge stays
   unknown until `reg_rst_n` is applied, as the specification states.
+- The per-corner timing report is written by similar code in the clock-tree,
+  route and final stages, which is not yet shared.
