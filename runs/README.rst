@@ -98,6 +98,16 @@ FF. Area is standard cells without taps, fill or macros.
      - 0
      - 128,642, 17,356 um2
      - `07-post-eco-repair.rst`
+   * - 08, make signoff on a fresh clone, and the release run
+     - a55f32d
+     - GDS, whole sign-off run and release run (both SIGNOFF PASS)
+     - +53.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 128,659, 17,357 um2
+     - `08-signoff-and-release.rst`
 
 Run 02a also gave the static IR drop at placement, 8.37% (VDD) and 8.55%
 (VSS), and run 02b 4.24% and 4.48%, both against a limit of 3%.
@@ -115,4 +125,5 @@ Studies on run 05's database, of routing the ECO's changes alone and of the
 stock-rule DRC markers, are in ``06-eco-and-drc-studies.rst``.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
-by ``signoff run signoff/tsa.toml --record`` (run 07).
+by ``signoff run signoff/tsa.toml --record`` (run 08). Release 1.0 is
+commit a55f32d, judged by run 08's release run.

@@ -10,24 +10,18 @@ M7 at 1.05 GHz. The method is differential phase correlation (*Differential
 Phase Frame Synchronization for Coherent Transponders*, IEEE Photonics
 Technology Letters, 2013).
 
-![Routed tsa](runs/06-routed.png)
+![Routed tsa](runs/08-routed.png)
 
-The picture is the routed block of run 06 (flops coloured by unit: front end
+The picture is the routed block of run 08 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: not signed off.** Run 06 was `make signoff` from a fresh clone of
-commit bb3ab54 with an empty `build/` and no open rows. Every own check passed
-and 26 sign-off checks passed, but `clocks` failed (10 clock pins of one leaf
-net at up to 65.0 ps against 60 ps at TT) and `electrical` failed (four data
-pins at up to 0.347 ns against 0.320 ns at SS), both left by the ECO stage,
-which repairs on the route stage's extraction and then routes every wire
-again. Run 07 added a repair stage on the ECO's own extraction to run 06's
-build. It cleared both, and every check passed except hold at FF, where
-one scan-chain hop ended at -0.004 ps after the stage moved its register's
-clock driver. The stage now closes with a hold round, which gave +3.1 ps on
-run 07's database, and the next whole `make signoff` has to show it
-(`runs/07-post-eco-repair.rst`). `signoff/pending` holds the hold item.
+**Status: signed off, release 1.0.** Run 08 was `make signoff` from a fresh
+clone of commit a55f32d with an empty `build/` and no open rows: every own
+check passed and the sign-off run ended in SIGNOFF PASS. The release run,
+`signoff run signoff/tsa.toml --release`, judged the same build and ended in
+SIGNOFF PASS with nothing open. Release 1.0 is commit a55f32d; the figures
+below come from run 08 (`runs/08-signoff-and-release.rst`).
 
 **RTL freeze.** The RTL was frozen at commit 0e52349 with the outline, and
 changed once after the freeze for the verify rule (df51883), after the new
@@ -39,31 +33,30 @@ in its commit.
 
 ## Targets and results
 
-Figures come from run 06 (`make signoff` on a fresh clone of commit bb3ab54)
-unless a row names another run. Run 07 is run 06's build with the post-ECO
-repair stage (commit 2387770), rerun from that stage on.
+Figures come from run 08 (`make signoff` on a fresh clone of commit a55f32d,
+and the release run on the same build) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | run 06: setup +53.6 ps at SS, hold +7.7 ps at SS and +2.8 ps at FF. Run 07: setup +52.4 ps, **hold -0.004 ps at FF on one scan-chain hop (fails)** | 06, 07 |
-| Placed standard cells | about 50,000 | 128,639 at P = 12, 17,356 um2 | 06 |
+| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +53.9 ps at SS; hold +7.0 ps at SS and +3.1 ps at FF | 08 |
+| Placed standard cells | about 50,000 | 128,659 at P = 12, 17,357 um2 | 08 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
-| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 06 |
-| Capture latency | at most 5 cycles | 4 cycles (RTL) | 06, `make capture-latency` |
-| Starting utilization | 48% | 48.35% on the frozen outline (47.99% at the freeze) | 06 |
-| Outline | width:height 1:1.5, die area at most 47,331 um2 | 177.606 x 266.490 um (1:1.5005), 47,330 um2 | 06 |
-| SLVT share | at most 28% of cells | 0.03% | 06, `make final-slvt` |
-| Static IR drop | at most 3% per rail at TT | 2.38% VDD, 2.40% VSS (capture window); search window 2.17%, 2.01% (IR report) | 06 |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 06, `make gds-layers` |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers on 389 of 486 windows (ten draws); LVS passes | 06 |
-| Clock tree | slew at most 60 ps at TT; port registers near the mean | run 06: **65.0 ps (fails)**. Run 07: passes, 54.7 ps at SS; skew 89.8 ps at SS, port registers within 47.5 ps of the mean | 06, 07 |
-| Slew | at most 0.32 ns | run 06: **0.347 ns at SS on four data pins (fails)**. Run 07: passes | 06, 07 |
-| Power | (reported) | 144.3 mW in the capture window | 06 |
-| Scan | 16 chains, every one shifts | 15 of 654 or 655 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 06, `make chain-flush` |
-| Bench | self-checking, every run passes | 12 of 12 runs pass, on RTL and both netlists | 06 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 06 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 06 |
-| Timing model | within 2% or 3 ps of the flat block | 0.0 ps worst at SS and FF, 2,290 figures each | 06 and 07, `make model-check` |
+| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 08 |
+| Capture latency | at most 5 cycles | 4 cycles (RTL) | 08, `make capture-latency` |
+| Starting utilization | 48% | 48.35% on the frozen outline (47.99% at the freeze) | 08 |
+| Outline | width:height 1:1.5, die area at most 47,331 um2 | 177.606 x 266.490 um (1:1.5005), 47,330 um2 | 08 |
+| SLVT share | at most 28% of cells | 0.03% | 08, `make final-slvt` |
+| Static IR drop | at most 3% per rail at TT | 2.38% VDD, 2.40% VSS (capture window); search window 2.17%, 2.01% (IR report) | 08 |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 08, `make gds-layers` |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers on the run's draw of 98 windows; 389 of 486 windows on run 06's GDS (ten draws); LVS passes | 08, 06 |
+| Clock tree | slew at most 60 ps at TT; port registers near the mean | 51.3 ps at TT; skew 89.2 ps at SS, port registers within 46.8 ps of the mean (window 47.6) | 08 |
+| Slew | at most 0.32 ns | 0.287 ns at SS | 08 |
+| Power | (reported) | 144.3 mW in the capture window | 08 |
+| Scan | 16 chains, every one shifts | 15 of 654 or 655 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 08, `make chain-flush` |
+| Bench | self-checking, every run passes | 12 of 12 runs pass, on RTL and both netlists | 08 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 08 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 08 |
+| Timing model | within 2% or 3 ps of the flat block | 0.0 ps worst at SS and FF, 2,290 figures each | 08, `make model-check` |
 
 ## Building and testing
 
@@ -96,7 +89,8 @@ views` writes the hand-off views into `build/tsa/views/` (see *Integration
 notes for tsa*). `make ir` gives the static IR drop at placement in a capture
 and a search window, and `make congestion`, `make images` and `make bumps` give
 the congestion, the pictures and the feed points. The flow runs with 12
-threads (`NUM_THREADS`), and its results repeat at a fixed thread count.
+threads (`NUM_THREADS`); its databases repeat bit for bit up to placement, but not
+after it (see the open items).
 `build/` may be a link to a cache folder.
 
 Tools the project needs: `signoff` (the sign-off command, version 1.6d),
@@ -125,21 +119,18 @@ derived from it at build time by `scripts/derive_stack.py`.
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at P = 12, the self-checking bench (12 runs, coverage and mutants
 pass), constraints for both modes, the whole flow to GDS with scan stitching,
-clock tree, routing and ECO, the hand-off views with the timing-model and LEF
-checks, the own checks, `make signoff` from a clean checkout (run 06), and CI
-through global placement.
+clock tree, routing, ECO and post-ECO repair, the hand-off views with the
+timing-model and LEF checks, the own checks, `make signoff` from a clean
+checkout ending in SIGNOFF PASS (run 08), the release run (release 1.0), and
+CI through global placement.
 
-Open:
+Open (none of these is a sign-off item; `signoff/pending` is empty):
 
-- The block is not signed off. Run 07 missed hold at FF by 0.004 ps on one
-  scan-chain hop (`signoff/pending`). A whole `make signoff` from a clean
-  checkout with the repair stage's hold round (commit 4b17b5c) has not been
-  made, nor the release run (`make signoff RELEASE=1`), so release 1.0 is not
-  made either.
 - The drc check draws 98 of the die's 486 windows of 10 um in a run. With
   nine more draws on run 06's GDS, 389 windows (80.0%) have been checked at
-  least once, none with a judged marker, and 97 have not. Run 07's GDS had
-  only its own draw. The stock-rule markers that sign-off counts but does not judge
+  least once, none with a judged marker, and 97 have not. The released GDS of
+  run 08 has had its own draw of 98 windows. The stock-rule markers that
+  sign-off counts but does not judge
   come from the grid's via arrays (every cut under a wider strap breaks a
   via-width rule) and from the kit's own cells; fewer cuts would cost IR
   margin (`runs/06-eco-and-drc-studies.rst`).
@@ -153,13 +144,25 @@ Open:
   power, power and IR drop are about 48 mW high.
 - The TS templates come from the specification's generator until the product's
   TS is supplied (see *Integration notes for tsa*).
-- The ECO stage routes every signal wire again (about 45 minutes). A route of
-  the changed nets alone stopped twice on DRT-1231 at a scan flop that no edit
-  touched, and its cause is not found (`runs/06-eco-and-drc-studies.rst`).
+- The ECO stage routes every signal wire again (36 minutes in run 08). A
+  route of its changed nets alone stopped twice on DRT-1231 at a scan flop
+  that no edit touched, and the cause is not found
+  (`runs/06-eco-and-drc-studies.rst`). The post-ECO repair stage routes only
+  the nets it changed, with a full reroute as fallback, and in runs 07 and 08
+  its three such routes ended clean without the fallback.
 - The clock-tree stage repairs hold with the scan enable free, and the repair
   stops on scan-enable pins that sign-off never times (RSZ-0064), leaving
-  -9.4 ps at FF for the route stage to mend (run 06). Held at 0, the same
-  repair reached +5.0 ps. The flow was not changed, since run 06 was under way.
+  -9.4 ps at FF for the route stage to mend (runs 06 and 08). Held at 0, the
+  same repair reached +5.0 ps on run 06's database. The flow was not changed.
+- Hold at FF is met by +3.1 ps (run 08), on a path from one clock-gate group
+  of the front end to another. The chip's flat timing of the block's netlist
+  and SPEF must check hold again with its own clock arrival at the pins,
+  since a few picoseconds of difference in the block's clock insertion use
+  this margin up.
+- The databases repeat bit for bit at a fixed thread count up to placement,
+  but not from the clock tree on: run 08's tree mirrored one cell fewer than
+  run 06's, and its ECO stage then inserted 114 hold buffers where run 06's
+  inserted 23. The stage figures agree to 0.1 ps up to the route stage.
 - The derived kit's key and `kit.tcl` hold the checkout's absolute path, so
   a checkout at another path derives the kit again and reruns every stage.
   Run 07 reused run 06's build by mounting its own checkout over run 06's
