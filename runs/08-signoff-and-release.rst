@@ -108,8 +108,40 @@ Own checks
    check_timing_model FF: 2290 figures of 1161 ports, 0 failed
    check_lef: 15 checks, 0 failed
 
-The timing-model check's largest difference is 0.0 ps at both corners (for
-example hold of ``sym_data[277]`` at SS, 258.2 ps flat and in the model).
+Timing-model check
+------------------
+
+``make model-check`` places each corner's late and early model and the LEF as
+one instance in a small top, applies the interface's port timing, and compares
+every input's setup and hold requirement and every output's clock-to-output
+with the flat routed block on its SPEF (2,290 figures of 1,161 ports at each
+corner, bar 2% or 3 ps). The largest difference of each kind, from
+``build/tsa/reports/model_check_CORNER/table.txt``:
+
+.. code-block:: text
+
+   SS  worst hold   sym_data[277]  hold clk          flat  258.2  model  258.2  diff  -0.0 ps (-0.0%)
+   SS  worst latest reg_rst_n      latest max_delay  flat  912.3  model  912.3  diff  +0.0 ps (0.0%)
+   SS  worst max    reg_rdata[25]  max reg_clk       flat  338.3  model  338.3  diff  +0.0 ps (0.0%)
+   SS  worst min    reg_rdata[19]  min reg_clk       flat  146.6  model  146.6  diff  -0.0 ps (-0.0%)
+   SS  worst setup  reg_wdata[8]   setup reg_clk     flat  134.2  model  134.2  diff  +0.0 ps (0.0%)
+   FF  worst hold   sym_data[201]  hold clk          flat  173.0  model  173.0  diff  +0.0 ps (0.0%)
+   FF  worst latest reg_rst_n      latest max_delay  flat  929.7  model  929.7  diff  +0.0 ps (0.0%)
+   FF  worst max    reg_rdata[1]   max reg_clk       flat  131.2  model  131.2  diff  -0.0 ps (-0.0%)
+   FF  worst min    reg_rdata[7]   min reg_clk       flat   79.2  model   79.2  diff  +0.0 ps (0.0%)
+   FF  worst setup  reg_addr[8]    setup reg_clk     flat  132.3  model  132.3  diff  +0.0 ps (0.0%)
+
+On a bad input, run 08's FF models given to the SS run
+(``CHECK_MODEL_LIB`` and ``CHECK_MODEL_EARLY_LIB`` set to ``tsa_FF.lib`` and
+``tsa_FF_early.lib``), the check failed as it should:
+
+.. code-block:: text
+
+   worst hold  scan_in[13]   hold clk          flat  314.7  model  181.7  diff  -132.9 ps (-42.2%)
+   worst max   reg_ack       max reg_clk       flat  246.7  model  129.3  diff  -117.4 ps (-47.6%)
+   worst setup scan_in[13]   setup clk         flat -167.0  model  -80.0  diff   +87.0 ps (52.1%)
+   check_timing_model SS: 2290 figures of 1161 ports, 2288 failed
+   FAIL
 
 Sign-off
 --------
