@@ -334,6 +334,31 @@ draw:
      - 4
      - 4
 
+Further draws on run 08's GDS, each ``signoff run signoff/tsa.toml --only drc
+--seed N`` with its own ``--out``, after the sign-off runs (seeds 1 to 3 at 4
+jobs each side by side, 4 to 7 at 3 jobs, 8 to 10 at 5 jobs; 20 to 32 minutes
+a draw). ``scripts/drc_windows.py`` counts the windows:
+
+.. code-block:: text
+
+   tsa/drc: 98 windows, 98 new, 370133 markers; 98 of 486 checked so far (20.2%)
+   drc-seed1/drc: 98 windows, 79 new, 367645 markers; 177 of 486 checked so far (36.4%)
+   drc-seed2/drc: 98 windows, 59 new, 368320 markers; 236 of 486 checked so far (48.6%)
+   drc-seed3/drc: 98 windows, 37 new, 367323 markers; 273 of 486 checked so far (56.2%)
+   drc-seed4/drc: 98 windows, 38 new, 367935 markers; 311 of 486 checked so far (64.0%)
+   drc-seed5/drc: 98 windows, 24 new, 367896 markers; 335 of 486 checked so far (68.9%)
+   drc-seed6/drc: 98 windows, 20 new, 367086 markers; 355 of 486 checked so far (73.0%)
+   drc-seed7/drc: 98 windows, 13 new, 364690 markers; 368 of 486 checked so far (75.7%)
+   drc-seed8/drc: 98 windows, 13 new, 368250 markers; 381 of 486 checked so far (78.4%)
+   drc-seed9/drc: 98 windows, 9 new, 368014 markers; 390 of 486 checked so far (80.2%)
+   drc-seed10/drc: 98 windows, 8 new, 368770 markers; 398 of 486 checked so far (81.9%)
+   windows checked at least once: 398 of 486 (81.9%)
+
+Every draw passed with no judged marker. Seeds 1, 4 and 10 also counted one
+or two markers of M1.S.4-5, a rule that sign-off counts among the stock ones
+and does not judge. After ten more draws, 398 of the die's 486 windows
+(81.9%) of the released GDS have been checked at least once, and 88 have not.
+
 Size
 ----
 

@@ -48,7 +48,7 @@ and the release run on the same build) unless a row names another run.
 | SLVT share | at most 28% of cells | 0.03% | 08, `make final-slvt` |
 | Static IR drop | at most 3% per rail at TT | 2.38% VDD, 2.40% VSS (capture window); search window 2.17%, 2.01% (IR report) | 08 |
 | Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 08, `make gds-layers` |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers on the run's draw of 98 windows; 389 of 486 windows on run 06's GDS (ten draws); LVS passes | 08, 06 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers on 398 of 486 windows (81.9%, eleven draws on the released GDS); LVS passes | 08 |
 | Clock tree | slew at most 60 ps at TT; port registers near the mean | 51.3 ps at TT; skew 89.2 ps at SS, port registers within 46.8 ps of the mean (window 47.6) | 08 |
 | Slew | at most 0.32 ns | 0.287 ns at SS | 08 |
 | Power | (reported) | 144.3 mW in the capture window | 08 |
@@ -126,14 +126,13 @@ CI through global placement.
 
 Open (none of these is a sign-off item; `signoff/pending` is empty):
 
-- The drc check draws 98 of the die's 486 windows of 10 um in a run. With
-  nine more draws on run 06's GDS, 389 windows (80.0%) have been checked at
-  least once, none with a judged marker, and 97 have not. The released GDS of
-  run 08 has had its own draw of 98 windows. The stock-rule markers that
-  sign-off counts but does not judge
-  come from the grid's via arrays (every cut under a wider strap breaks a
-  via-width rule) and from the kit's own cells; fewer cuts would cost IR
-  margin (`runs/06-eco-and-drc-studies.rst`).
+- The drc check draws 98 of the die's 486 windows of 10 um in a run. With ten
+  more draws on run 08's GDS, 398 windows (81.9%) have been checked at least
+  once, none with a judged marker, and 88 have not. The stock-rule markers
+  that sign-off counts but does not judge come from the grid's via arrays
+  (every cut under a wider strap breaks a via-width rule) and from the kit's
+  own cells; fewer cuts would cost IR margin
+  (`runs/06-eco-and-drc-studies.rst`).
 - Sign-off judges IR drop on the capture window only. The search window is
   analysed by `make ir` at placement and in the IR report of the views.
 - The placed design holds about 128,000 standard cells, 2.5 times the plan's
