@@ -25,7 +25,7 @@ export SYNTH_PARAMETERS := $(if $(LANES),LANES=$(LANES))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
-.PHONY: all kit synth floorplan pdn place cts route eco eco-extracted final views ir congestion images bumps clean-flow FORCE
+.PHONY: all kit synth floorplan pdn place cts route eco eco-extracted eco-hold final views ir congestion images bumps clean-flow FORCE
 all: place
 
 # A stage that fails leaves no output behind.
@@ -96,24 +96,33 @@ $(BUILD)/6_route.inputs: FORCE $(BUILD)/5_cts.odb
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl > /dev/null
 
-# Last repairs on the routed database
+# Last repairs on the routed database. Each stage routes the nets it changed
+# in sessions of its own.
+ECO_ROUTE := flow/route_eco.tcl flow/extract.tcl
 eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.inputs: FORCE $(BUILD)/6_route.odb
-	$(call input_hashes,$(BUILD)/6_route.odb $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/6_route.odb $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ECO_ROUTE) $(SDC_FILES),)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	$(OPENROAD) -log $(LOGS)/7_eco.log flow/$(BLOCK)/eco.tcl > /dev/null
 
 # Clock leaf drivers, slew and capacitance on the ECO's own extraction
 eco-extracted: $(BUILD)/7_1_eco.odb
 $(BUILD)/7_1_eco.inputs: FORCE $(BUILD)/7_eco.odb
-	$(call input_hashes,$(BUILD)/7_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_extracted.tcl flow/extract.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/7_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_extracted.tcl $(ECO_ROUTE) flow/$(BLOCK)/clock.tcl $(SDC_FILES),)
 $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco.inputs
 	$(OPENROAD) -log $(LOGS)/7_1_eco.log flow/$(BLOCK)/eco_extracted.tcl > /dev/null
 
+# Hold on the extraction of the repaired database, to the floor
+eco-hold: $(BUILD)/7_2_eco.odb
+$(BUILD)/7_2_eco.inputs: FORCE $(BUILD)/7_1_eco.odb
+	$(call input_hashes,$(BUILD)/7_1_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_hold.tcl $(ECO_ROUTE) $(SDC_FILES),)
+$(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco.inputs
+	$(OPENROAD) -log $(LOGS)/7_2_eco.log flow/$(BLOCK)/eco_hold.tcl > /dev/null
+
 # Fill, final database and GDS
 final: $(BUILD)/final.gds
-$(BUILD)/final.inputs: FORCE $(BUILD)/7_1_eco.odb
-	$(call input_hashes,$(BUILD)/7_1_eco.odb $(FLOW_COMMON) flow/final.tcl flow/gds.py scripts/check_gds_layers.py scripts/report_clock.tcl $(SDC_FILES),)
+$(BUILD)/final.inputs: FORCE $(BUILD)/7_2_eco.odb
+	$(call input_hashes,$(BUILD)/7_2_eco.odb $(FLOW_COMMON) flow/final.tcl flow/gds.py scripts/check_gds_layers.py scripts/report_clock.tcl $(SDC_FILES),)
 $(BUILD)/final.gds: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(LOGS)/final.log flow/final.tcl > /dev/null
 
@@ -224,17 +233,23 @@ clock-report: $(BUILD)/final.gds
 	@grep -v '^macro' $(BUILD)/reports/final.clock.txt
 
 # Sign-off: the whole flow to GDS, the own checks, then every check of
-# signoff in both modes, recorded in runs/signoff.csv. An own check that
-# fails must stand in signoff/pending under its own name, a key without a
-# colon. RELEASE=1 applies the release bars in place of recording.
+# signoff in both modes, recorded in runs/signoff.csv. The IR report for
+# integration is written again alongside, from the GDS that this target has
+# just brought up to date, so that its make does not walk the stages at the
+# same time as the checks' makes do. An own check that fails must stand in
+# signoff/pending under its own name, a key without a colon. RELEASE=1
+# applies the release bars in place of recording.
 OWN_CHECKS := capture-latency reset-x chain-flush final-floorplan final-slvt gds-layers clock-report model-check lef-check
 RELEASE ?=
 signoff: $(BUILD)/final.gds
 	@failed=""; \
+	rm -f $(VIEWS)/$(BLOCK).ir.txt; \
+	$(MAKE) --no-print-directory -o $(BUILD)/final.gds $(VIEWS)/$(BLOCK).ir.txt > $(LOGS)/ir_report.out 2>&1 & ir_report=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) $(if $(RELEASE),--release,--record) --out $(SIGNOFF_OUT)/$(BLOCK) || failed="$$failed signoff"; \
+	wait $$ir_report && cat $(LOGS)/ir_report.out || failed="$$failed ir-report"; \
 	status=0; \
 	for check in $$failed; do \
 	  if [ $$check = signoff ] || ! grep -q "^$$check " signoff/pending; then \

@@ -191,8 +191,8 @@ run, and ``signoff/pending`` lists the checks that cannot pass yet.
        candidate, and the candidate moves only when the next verify passes
        at the same neighbour again (specification, section "Verify"). A slip
        while locked now moves the candidate one verify later. The ratio test
-       is unchanged, so a split TS is acquired only with ``RATIO`` set to
-       about 12.
+       is unchanged, so a split TS is acquired only with ``RATIO`` lowered
+       to about 12, a ratio of 3.0 (the field counts in quarters).
      - ``+test=split``, which searches one frame and then gives each capture
        the other frame of a pair in turn (``ts_01007_split`` and
        ``ts_01008_split`` at 4 dB, ``ts_20007_split_3db`` and

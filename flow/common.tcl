@@ -151,6 +151,153 @@ proc routing_misses {drc_report} {
   return [list $violations $unrouted]
 }
 
+# ECO edits and routes
+
+# Extraction of a saved database in a session of its own, read at every corner
+proc read_extraction {odb name} {
+  set spef $::build_dir/$name.spef
+  if {[catch {exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+      -threads $::env(NUM_THREADS) -log $::build_dir/logs/$name.log $::flow_dir/extract.tcl >@ stdout 2>@ stderr} message]} {
+    flow_fail "extraction of $odb: $message"
+  }
+  require_file $spef
+  foreach corner $::block_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that are new or have another master than in masters_before, and
+# their signal nets
+proc changed_cells {masters_before} {
+  set cells {}
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
+      set nets [dict merge $nets [signal_nets $inst]]
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc signal_nets {inst} {
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Legalizes the given cells alone. The rest are locked in their places.
+proc legalize_changes {cells} {
+  set block [ord::get_db_block]
+  set kept_status [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst ni $cells} {
+      dict set kept_status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $kept_status {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement check: $message"
+  }
+}
+
+# Detailed route of an ECO's changed nets, which writes the stage's database.
+# Each attempt runs in a session of its own (route_eco.tcl) on the database
+# saved here, because a second detailed_route in one session reuses the
+# router's state from the first. The first pass of an incremental route also
+# re-enters every routed net, and it stops with DRT-1231 where an untouched
+# net's wire meets a pin whose access points lie beyond the edge of that
+# pass's routing window. Such nets lose their wires and the route is tried
+# again. Should that not converge, every signal wire is routed again from its
+# guides in a session of its own. The caller must not save the stage after
+# this, since its own copy of the database is left unrouted.
+set eco_route_attempts 4
+proc route_changes {nets stage} {
+  set block [ord::get_db_block]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set unrouted_db $::build_dir/$stage.unrouted.odb
+  set forced [expr {[info exists ::env(ECO_FORCE_REROUTE)] && $::env(ECO_FORCE_REROUTE)}]
+  for {set attempt 1} {!$forced && $attempt <= $::eco_route_attempts} {incr attempt} {
+    write_db $unrouted_db
+    set log $::build_dir/logs/$stage.route_$attempt.log
+    if {[route_session $unrouted_db $stage changed $log]} {
+      puts "eco route: $stage routed its [dict size $nets] changed nets in attempt $attempt"
+      return
+    }
+    set cleared 0
+    foreach pin_name [access_point_pins $log] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        flow_fail "DRT-1231 names $pin_name, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        puts "eco route: DRT-1231 on $pin_name, so net [$net getName] is routed again from its guides"
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      break
+    }
+  }
+  if {$forced} {
+    write_db $unrouted_db
+  }
+  puts "eco route: $stage routes every signal wire again"
+  if {![route_session $unrouted_db $stage all $::build_dir/logs/$stage.reroute.log]} {
+    flow_fail "$stage: the full reroute failed too (see $::build_dir/logs/$stage.reroute.log)"
+  }
+}
+
+proc route_session {db stage scope log} {
+  set output $::build_dir/$stage.odb
+  file delete -force $output
+  set failed [catch {exec env ROUTE_DB=$db ROUTE_OUT=$output ROUTE_SCOPE=$scope \
+    ROUTE_DRC=$::report_dir/$stage.drc.rpt openroad -no_init -no_splash -exit \
+    -threads $::env(NUM_THREADS) -log $log $::flow_dir/route_eco.tcl >@ stdout 2>@ stderr} message]
+  if {$failed} {
+    puts "eco route: $scope route of $stage stopped: $message"
+    file delete -force $output
+    return 0
+  }
+  require_file $output
+  return 1
+}
+
+# Pins named by DRT-1231 in a route log
+proc access_point_pins {log} {
+  set pins {}
+  if {[file exists $log]} {
+    foreach {line pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Reports
 
 proc cell_counts {} {

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source $block_dir/setup.tcl
 
-load_stage 7_1_eco $block_corners
+load_stage 7_2_eco $block_corners
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break the

@@ -16,10 +16,7 @@ set_routing_setup
 set_dont_use $placement_dont_use_cells
 
 set block [ord::get_db_block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [instance_masters]
 
 global_route -start_incremental
 
@@ -78,48 +75,20 @@ puts "eco: $upsized clock drivers sized up"
 # Hold after routing, at both corners. The extraction gives the last few
 # paths a few picoseconds less than the global route's estimate did, most of
 # them on chain paths between clock-gate groups, so hold is repaired with
-# the scan enable free and a small margin.
+# the scan enable free.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 
-# New and resized cells only are legalized. The rest keep their places.
-set changed {}
-set kept_status [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } else {
-    dict set kept_status $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name status} $kept_status {
-  [$block findInst $name] setPlacementStatus $status
-}
+# New and resized cells only are legalized and routed
+lassign [changed_cells $masters_before] cells nets
+legalize_changes $cells
 global_route -end_incremental
-puts "eco: [llength $changed] cells added or resized"
-
-# Every signal wire is routed again on its guides. A route of the changed
-# nets alone stops on pins beside the new cells for which the router has no
-# access point (DRT-1231), and the rest keep their guides, so the result
-# stays close to the routed stage's.
-if {[llength $changed] > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set drc_report $report_dir/7_eco.drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
-  lassign [routing_misses $drc_report] violations unrouted
-  if {$violations > 0 || [llength $unrouted] > 0} {
-    flow_fail "ECO route ends with $violations violations and [llength $unrouted] unrouted nets (see $drc_report)"
-  }
-}
-
-connect_supplies
+puts "eco: [llength $cells] cells added or resized"
 report_stage 7_eco
-save_stage 7_eco
+if {[llength $cells] > 0} {
+  route_changes $nets 7_eco
+} else {
+  connect_supplies
+  save_stage 7_eco
+}

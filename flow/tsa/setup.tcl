@@ -50,3 +50,10 @@ set m5_strap_offset 1.5
 
 # Placement
 set place_density 0.62
+
+# Hold after routing
+# Repaired to the margin on each routed extraction, and held to the floor at
+# the end, which leaves room for the spread between runs and for the few
+# picoseconds by which the chip's flat timing reads worse than the block
+set eco_hold_margin_ps 10
+set eco_hold_floor_ps 6

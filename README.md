@@ -16,12 +16,17 @@ The picture is the routed block of run 08 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: signed off, release 1.0.** Run 08 was `make signoff` from a fresh
-clone of commit a55f32d with an empty `build/` and no open rows: every own
-check passed and the sign-off run ended in SIGNOFF PASS. The release run,
-`signoff run signoff/tsa.toml --release`, judged the same build and ended in
-SIGNOFF PASS with nothing open. Release 1.0 is commit a55f32d; the figures
-below come from run 08 (`runs/08-signoff-and-release.rst`).
+**Status: release 1.0 signed off, but it does not rebuild reliably; release
+1.0.1 is in progress.** Run 08 was `make signoff` from a fresh clone of commit
+a55f32d with an empty `build/` and no open rows: every own check passed and
+the sign-off run ended in SIGNOFF PASS, as did the release run on the same
+build. A later `make signoff` from a fresh clone of commit 93b87fc (release
+1.0's RTL and flow) stopped after 2 h 45 min in the post-ECO repair stage. Its
+route of the changed nets stopped on DRT-1231 at a scan flop's pin that no
+edit touched, and the full reroute that followed in the same session ended
+with 180 violations. Release 1.0.1 changes the ECO routes and the hold margin,
+with no RTL change, and must pass the same rebuild. The figures below still
+come from run 08 (`runs/08-signoff-and-release.rst`).
 
 **RTL freeze.** The RTL was frozen at commit 0e52349 with the outline, and
 changed once after the freeze for the verify rule (df51883), after the new
@@ -82,9 +87,8 @@ target's name, a key without a colon. `make signoff RELEASE=1` applies the
 release bars instead of recording the figures.
 
 The flow's stages are also targets on their own: `make synth`, `floorplan`,
-`pdn`, `place`, `cts`, `route`, `eco`, `eco-extracted` and `final`, one
-database per stage
-under `build/tsa/`, each rerun when the content of its inputs changes. `make
+`pdn`, `place`, `cts`, `route`, `eco`, `eco-extracted`, `eco-hold` and
+`final`, one database per stage under `build/tsa/`, each rerun when the content of its inputs changes. `make
 views` writes the hand-off views into `build/tsa/views/` (see *Integration
 notes for tsa*). `make ir` gives the static IR drop at placement in a capture
 and a search window, and `make congestion`, `make images` and `make bumps` give
@@ -175,8 +179,14 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
   candidate-template load (`tsa_lock.sv`) also survives, since the peak detector
   gives no decision while idle or capturing.
 - A TS received half a symbol late peaks at only 3 to 4.8 times the average at
-  3 to 4 dB, so it is acquired only with `RATIO` raised to about 12 from the
-  reset value of 8.0 (*Honeyeater-TSA specification*, section "Verify").
+  3 to 4 dB. `THRESHOLD.RATIO` counts in quarters, so its reset value of 32 is
+  a ratio of 8.0, and such a TS is acquired only with the field lowered to
+  about 12, a ratio of 3.0 (*Honeyeater-TSA specification*, section "Verify").
+  A ratio of 3.0 lies below that of the noise-only peak, about 160 over an
+  average of about 45 or 3.6 (same document, section "Search result"), so at
+  that setting a search on noise alone passes the ratio test and only the
+  verifies keep the block from locking. The testbench runs its frame without
+  TS at the reset value only.
 - The four-state reset test ties `reg_req` low and does not see the register
   acknowledge. If only `rst_n` is applied at power-up, the acknowledge stays
   unknown until `reg_rst_n` is applied, as the specification states.
