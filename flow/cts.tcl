@@ -13,6 +13,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare net slots
+# optimize_mirroring sorts nets by length with ties left in address order. A
+# net made after the threaded steps lands wherever the heap then has room, so
+# runs from one placed database mirrored one or two cells differently. Slots
+# made and freed here, before any threaded step, are taken again by the
+# tree's and the repairs' nets in the same order in every run.
+set spare_nets {}
+for {set index 0} {$index < 20000} {incr index} {
+  lappend spare_nets [odb::dbNet_create $block spare_net_$index]
+}
+foreach net [lreverse $spare_nets] {
+  odb::dbNet_destroy $net
+}
+
 # Macro clock pins off the tree
 # The tree then balances the registers alone, and the macros go back on it
 # below at a chosen lead. Every macro must hang on the clock port's own net.
