@@ -14,11 +14,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Spare net slots
-# optimize_mirroring sorts nets by length with ties left in address order. A
-# net made after the threaded steps lands wherever the heap then has room, so
-# runs from one placed database mirrored one or two cells differently. Slots
-# made and freed here, before any threaded step, are taken again by the
-# tree's and the repairs' nets in the same order in every run.
+# optimize_mirroring sorts nets by length, with ties in an order that follows
+# their addresses. A net made after the threaded steps lands wherever the heap
+# then has room, so runs from one placed database mirrored one or two cells
+# differently. Slots made and freed here, before any threaded step, are taken
+# again by the tree's and the repairs' nets in the same order in every run.
 set spare_nets {}
 for {set index 0} {$index < 20000} {incr index} {
   lappend spare_nets [odb::dbNet_create $block spare_net_$index]
