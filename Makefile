@@ -85,7 +85,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 # Clock tree, with the macro clocks hung back on it, and repair at SS and FF
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.inputs: FORCE $(BUILD)/4_place.odb
-	$(call input_hashes,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/cts.tcl flow/$(BLOCK)/clock.tcl scripts/report_clock.tcl $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/cts.tcl flow/cts_mirror.tcl flow/$(BLOCK)/clock.tcl scripts/report_clock.tcl $(SDC_FILES),)
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl > /dev/null
 

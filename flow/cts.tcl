@@ -13,20 +13,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Spare net slots
-# optimize_mirroring sorts nets by length, with ties in an order that follows
-# their addresses. A net made after the threaded steps lands wherever the heap
-# then has room, so runs from one placed database mirrored one or two cells
-# differently. Slots made and freed here, before any threaded step, are taken
-# again by the tree's and the repairs' nets in the same order in every run.
-set spare_nets {}
-for {set index 0} {$index < 20000} {incr index} {
-  lappend spare_nets [odb::dbNet_create $block spare_net_$index]
-}
-foreach net [lreverse $spare_nets] {
-  odb::dbNet_destroy $net
-}
-
 # Macro clock pins off the tree
 # The tree then balances the registers alone, and the macros go back on it
 # below at a chosen lead. Every macro must hang on the clock port's own net.
@@ -480,20 +466,19 @@ repair_timing -hold -hold_margin $cts_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement check: $message"
 }
-estimate_parasitics -placement
 
-# Reports
-set clock_report $report_dir/5_cts.clock.txt
-source [file join [file dirname $flow_dir] scripts report_clock.tcl]
-
-report_corners 5_cts
-
-connect_supplies
-check_constraints 5_cts
-report_stage 5_cts
-report_timing_summary 5_cts
-save_stage 5_cts
+# Mirroring and reports
+# optimize_mirroring sorts nets by length, with ties in an order that follows
+# their addresses. Nets made after the threaded steps above land wherever the
+# heap then has room, so runs from one placed database mirrored one to three
+# cells differently. A new session reads every net from the database in one
+# thread, in the same order each time, so the mirroring runs there.
+save_stage 5_cts.unmirrored
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    -log $build_dir/logs/5_cts.mirror.log $flow_dir/cts_mirror.tcl >@ stdout 2>@ stderr} message]} {
+  flow_fail "mirroring session: $message"
+}
+require_file $build_dir/5_cts.odb
