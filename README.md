@@ -25,8 +25,10 @@ build. A later `make signoff` from a fresh clone of commit 93b87fc (release
 route of the changed nets stopped on DRT-1231 at a scan flop's pin that no
 edit touched, and the full reroute that followed in the same session ended
 with 180 violations. Release 1.0.1 changes the ECO routes and the hold margin,
-with no RTL change, and must pass the same rebuild. The figures below still
-come from run 08 (`runs/08-signoff-and-release.rst`).
+with no RTL change, and must pass the same rebuild. Run 09, that rebuild,
+finished its flow with setup +54.5 ps at SS and hold +6.2 ps at FF, and its
+sign-off was still running at commit time (`runs/09-release-1.0.1.rst`). The
+figures below still come from run 08 (`runs/08-signoff-and-release.rst`).
 
 **RTL freeze.** The RTL was frozen at commit 0e52349 with the outline, and
 changed once after the freeze for the verify rule (df51883), after the new
@@ -147,25 +149,28 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
   power, power and IR drop are about 48 mW high.
 - The TS templates come from the specification's generator until the product's
   TS is supplied (see *Integration notes for tsa*).
-- The ECO stage routes every signal wire again (36 minutes in run 08). A
-  route of its changed nets alone stopped twice on DRT-1231 at a scan flop
-  that no edit touched, and the cause is not found
-  (`runs/06-eco-and-drc-studies.rst`). The post-ECO repair stage routes only
-  the nets it changed, with a full reroute as fallback, and in runs 07 and 08
-  its three such routes ended clean without the fallback.
+- Every ECO stage routes only the nets it changed, each route in a session of
+  its own. Such a route can still stop on DRT-1231 at a pin that no edit
+  touched, where an existing wire meets a pin whose access points all lie
+  outside the router's window. The tool names one pin per stop, so each stop
+  costs a new attempt: run 09's ECO stage met two (the lock unit's flop whose
+  SE pin also stopped the failed rebuild, and a lane flop's SI) and took 63
+  minutes in three attempts, against 36 minutes for run 08's full reroute.
+  No way was found to name such pins before the route
+  (`runs/09-release-1.0.1.rst`).
 - The clock-tree stage repairs hold with the scan enable free, and the repair
   stops on scan-enable pins that sign-off never times (RSZ-0064), leaving
   -9.4 ps at FF for the route stage to mend (runs 06 and 08). Held at 0, the
   same repair reached +5.0 ps on run 06's database. The flow was not changed.
-- Hold at FF is met by +3.1 ps (run 08), on a path from one clock-gate group
-  of the front end to another. The chip's flat timing of the block's netlist
-  and SPEF must check hold again with its own clock arrival at the pins,
-  since a few picoseconds of difference in the block's clock insertion use
-  this margin up.
-- The databases repeat bit for bit at a fixed thread count up to placement,
-  but not from the clock tree on: run 08's tree mirrored one cell fewer than
-  run 06's, and its ECO stage then inserted 114 hold buffers where run 06's
-  inserted 23. The stage figures agree to 0.1 ps up to the route stage.
+- Hold at FF is met by +6.2 ps (run 09). The hold stage repairs to 10 ps
+  and fails under 6 ps, which leaves room for the few picoseconds by which
+  the chip's flat timing reads worse than the block alone. The chip's flat
+  timing of the block's netlist and SPEF must still check hold with its own
+  clock arrival at the pins.
+- The databases repeat bit for bit at a fixed thread count through the clock
+  tree: run 09's clock-tree stage and a second run from the same placed
+  database wrote the same database. The route and ECO stages were not run
+  twice from one database, so it is not shown that they repeat.
 - The derived kit's key and `kit.tcl` hold the checkout's absolute path, so
   a checkout at another path derives the kit again and reruns every stage.
   Run 07 reused run 06's build by mounting its own checkout over run 06's
