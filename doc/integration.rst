@@ -10,11 +10,12 @@ is one flat hard macro in ASAP7 on metal M1 to M7, with sixteen
 ``fakeram7_256x32`` macros inside. Its function is defined in *Honeyeater-TSA
 specification*, and its ports, registers and port timing in *Interface of tsa*.
 
-The block is signed off and released as 1.0. Run 08, a whole ``make signoff``
-from a fresh clone of commit a55f32d, ended in SIGNOFF PASS with every own
-check passing, and the release run on the same build ended in SIGNOFF PASS
-with nothing open. The figures below are run 08's unless they name another
-run.
+The block is signed off and released as 1.0.1. Run 09, a whole ``make
+signoff`` from a fresh clone, ended in SIGNOFF PASS with every own check
+passing, and the release run on the same build ended in SIGNOFF PASS with
+nothing open. Release 1.0.1 has release 1.0's RTL, with ECO routes and a hold
+margin that make the rebuild from its commit pass. The figures below are run
+09's unless they name another run.
 
 Outline and layers
 ------------------
@@ -40,7 +41,7 @@ Pins
 Signal pins touch the die edge. Pins on the west and east edges are on M4
 (0.240 x 0.024 um) and pins on the north and south edges on M5
 (0.024 x 0.240 um). The positions below are pin centres in the power-grid stage
-database (``build/tsa/3_pdn.odb``) of run 05, on the frozen outline, and run 08's abstract matches them (``make lef-check``).
+database (``build/tsa/3_pdn.odb``) of run 05, on the frozen outline, and run 09's abstract matches them (``make lef-check``).
 
 .. list-table::
    :header-rows: 1
@@ -148,24 +149,24 @@ that the chip can size its bumps and grid for them.
 .. list-table::
    :header-rows: 1
 
-   * - Window (run 08, TT)
+   * - Window (run 09, TT)
      - Power
      - Worst drop, VDD
      - Worst drop, VSS
      - Largest feed current
    * - capture (back-to-back captures while locked)
      - 158.0 mW
-     - 2.51%
+     - 2.52%
      - 2.58%
-     - VDD 22.5 mA at (51.296, 220.752); VSS 23.7 mA at (76.296, 45.752)
+     - VDD 22.5 mA at (51.296, 220.752); VSS 23.8 mA at (76.296, 45.752)
    * - search
-     - 152.0 mW
+     - 153.0 mW
      - 2.17%
-     - 2.01%
+     - 2.02%
      - VDD 17.0 mA at (51.296, 220.752); VSS 20.6 mA at (76.296, 45.752)
 
 These figures include 3 mW on each macro on top of the macro's Liberty power.
-Sign-off's own analysis of the capture window gave 144.3 mW, 2.38% and 2.40%.
+Sign-off's own analysis of the capture window gave 144.6 mW, 2.38% and 2.40%.
 
 Clocks and resets
 -----------------
@@ -193,7 +194,7 @@ from the ``clk`` pin (*Interface of tsa*, section "Port timing"). The chip's
 budgets for the symbol bus and the message must allow for the block's clock
 insertion delay, which the timing models include. The chip's clock tree
 should deliver ``clk`` and ``reg_clk`` to the pins with the insertion below
-taken into account (run 08, final database with its own extraction):
+taken into account (run 09, final database with its own extraction):
 
 .. list-table::
    :header-rows: 1
@@ -205,24 +206,24 @@ taken into account (run 08, final database with its own extraction):
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 374.6 ps
-     - 89.2 ps
-     - within 46.8 ps (1,108 registers)
+     - 374.3 ps
+     - 89.4 ps
+     - within 46.7 ps (1,108 registers)
    * - ``clk``
      - FF
-     - 226.9 ps
-     - 59.0 ps
-     - within 29.3 ps
+     - 226.7 ps
+     - 59.9 ps
+     - within 29.2 ps
    * - ``reg_clk``
      - SS
-     - 67.1 ps
+     - 67.2 ps
      - 3.2 ps
-     - within 1.8 ps (68 registers)
+     - within 1.6 ps (68 registers)
    * - ``reg_clk``
      - FF
-     - 39.2 ps
-     - 2.8 ps
-     - within 1.7 ps
+     - 39.3 ps
+     - 2.5 ps
+     - within 1.4 ps
 
 Equalizer message
 -----------------
@@ -292,7 +293,7 @@ pattern generator must take each chain's length and polarity from the stitched
 netlist. The placement stage writes the order of every chain to
 ``build/tsa/reports/scan_chains.txt`` (position 0 next to ``scan_in``), and
 ``tests/chain_flush/run.sh`` shifts a stream through every chain of the final
-netlist. In run 08 the chains hold 654 or 655 flops on ``clk`` and 73 on
+netlist. In run 09 the chains hold 654 or 655 flops on ``clk`` and 73 on
 ``reg_clk``, 9,895 in all.
 
 SRAM model
@@ -309,9 +310,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/tsa/views/``, and rebuilds whatever they need. The views of the
-views of release 1.0 come from run 08's final database, and pass ``make
-model-check`` (largest difference 0.0 ps at SS and FF) and ``make lef-check``.
+``build/tsa/views/``, and rebuilds whatever they need. The views of release
+1.0.1 come from run 09's final database, and pass ``make model-check``
+(largest difference 0.0 ps at SS and FF) and ``make lef-check``.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +384,8 @@ Open integration items
   netlist, ``tsa.shift.sdc`` and the SPEF.
 - The models' clock-tree arcs carry no OCV. OpenSTA uses them only when the
   top's clock is ideal.
-- Hold inside the block is met by +3.1 ps at FF (run 08), on a path from one
-  clock-gate group of the front end to another. The chip's clock tree and
-  flat timing can shift the block's clock arrivals by more than that, so hold
-  on the block's own paths must be checked again in the chip's flat timing
-  with the netlist and SPEF, not taken from the models alone.
-- ``make signoff`` does not write the IR report; ``make views`` does.
+- Hold inside the block is met by +6.2 ps at FF (run 09), repaired to
+  10 ps and held to at least 6 ps by the flow. The chip's clock tree and flat
+  timing can shift the block's clock arrivals, so hold on the block's own
+  paths must be checked again in the chip's flat timing with the netlist and
+  SPEF, not taken from the models alone.

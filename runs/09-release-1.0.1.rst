@@ -318,7 +318,80 @@ violations), cost less than release 1.0's post-ECO repair stage did.
 Sign-off
 --------
 
-The own checks, the sign-off run and the release run on run 09's build were
-running when this record was first written.
+Every own check passed: capture latency, four-state reset, the flush of all
+16 chains, the floorplan and pin check and the SLVT share (0.03%) on the
+final database, the GDS layers, the clock report, the timing-model check
+(2,290 figures of 1,161 ports at SS and at FF, none failed, largest difference
+0.0 ps) and the LEF check. The IR report was written alongside, as ``make
+signoff`` now does.
 
+.. code-block:: text
 
+   record run:  SIGNOFF PASS tsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   release run: SIGNOFF PASS tsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole ``make signoff`` took 4 h 53 min, from the clone at 09:22 to
+15:17, with 32 minutes of waiting after placement. The release run took 78
+minutes beside the own checks and the record run.
+Its figures, which ``runs/signoff.csv`` records from the record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 08 (release 1.0)
+     - Run 09 (release 1.0.1)
+   * - Setup at SS
+     - +53.9 ps (sym_valid to frame_row[8]_reg)
+     - +54.1 ps (the same path)
+   * - Hold at SS, TT, FF
+     - +7.0, +6.0, +3.1 ps
+     - +14.4, +12.6, +6.2 ps
+   * - Worst hold path at FF
+     - product_imag[7]_reg to code[106]_reg
+     - code[151]_reg to g_slice[4].u_sram_even.write_data[23]_reg
+   * - Clock slew at TT
+     - 51.3 ps
+     - 52.6 ps
+   * - Clock skew at SS, port registers from the mean
+     - 89.2 ps, 46.8 ps
+     - 89.4 ps, 46.7 ps
+   * - Data slew at SS
+     - 0.287 ns
+     - 0.287 ns
+   * - IR drop, capture window (VDD, VSS)
+     - 2.38%, 2.40%
+     - 2.38%, 2.40%
+   * - Power
+     - 144.3 mW
+     - 144.6 mW
+   * - Placed cells, area
+     - 128,659, 17,357 um2
+     - 129,699, 17,433 um2
+   * - Wire length
+     - 661,652 um
+     - 662,215 um
+   * - DRC
+     - 0 judged markers on 98 windows
+     - 0 judged markers on 98 windows
+
+The IR report gives 2.52% and 2.58% for the capture window and 2.17% and
+2.02% for the search window, with 158 and 153 mW including 3 mW on each
+macro.
+
+What was not run
+----------------
+
+- The stages after the clock tree were not run a second time from one
+  database, so it is not shown that the route and ECO stages repeat. The
+  second run of the stages after placement stopped after its clock-tree
+  stage, whose database equalled run 09's, because its route could not share
+  the machine's memory with run 09's routes and sign-off runs in the time
+  left.
+- The DRT-1231 failure in the middle of a route, followed by a full reroute
+  in the same session, was not reproduced (see above).
+- The hold stage was not run on the forced case.
+- No extra DRC draws were made on release 1.0.1's GDS.
+- CI was not rehearsed for these commits. Of the files that CI reads they
+  change the Makefile and ``flow/common.tcl``, with which run 09's stages up
+  to placement wrote the same databases as run 08's.

@@ -108,6 +108,16 @@ FF. Area is standard cells without taps, fill or macros.
      - 0
      - 128,659, 17,357 um2
      - `08-signoff-and-release.rst`
+   * - 09, make signoff on a fresh clone, and the release run (release 1.0.1)
+     - bc3fb7b
+     - GDS, whole sign-off run and release run (both SIGNOFF PASS)
+     - +54.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 129,699, 17,433 um2
+     - `09-release-1.0.1.rst`
 
 Run 02a also gave the static IR drop at placement, 8.37% (VDD) and 8.55%
 (VSS), and run 02b 4.24% and 4.48%, both against a limit of 3%.
@@ -125,5 +135,7 @@ Studies on run 05's database, of routing the ECO's changes alone and of the
 stock-rule DRC markers, are in ``06-eco-and-drc-studies.rst``.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
-by ``signoff run signoff/tsa.toml --record`` (run 08). Release 1.0 is
-commit a55f32d, judged by run 08's release run.
+by ``signoff run signoff/tsa.toml --record`` (run 09). Release 1.0.1 is
+commit bc3fb7b, judged by run 09's release run. Release 1.0 was commit
+a55f32d, judged by run 08's release run; a later rebuild of it stopped in the
+post-ECO repair stage (``09-release-1.0.1.rst``).

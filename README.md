@@ -10,25 +10,25 @@ M7 at 1.05 GHz. The method is differential phase correlation (*Differential
 Phase Frame Synchronization for Coherent Transponders*, IEEE Photonics
 Technology Letters, 2013).
 
-![Routed tsa](runs/08-routed.png)
+![Routed tsa](runs/09-routed.png)
 
-The picture is the routed block of run 08 (flops coloured by unit: front end
+The picture is the routed block of run 09 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: release 1.0 signed off, but it does not rebuild reliably; release
-1.0.1 is in progress.** Run 08 was `make signoff` from a fresh clone of commit
-a55f32d with an empty `build/` and no open rows: every own check passed and
-the sign-off run ended in SIGNOFF PASS, as did the release run on the same
-build. A later `make signoff` from a fresh clone of commit 93b87fc (release
-1.0's RTL and flow) stopped after 2 h 45 min in the post-ECO repair stage. Its
-route of the changed nets stopped on DRT-1231 at a scan flop's pin that no
-edit touched, and the full reroute that followed in the same session ended
-with 180 violations. Release 1.0.1 changes the ECO routes and the hold margin,
-with no RTL change, and must pass the same rebuild. Run 09, that rebuild,
-finished its flow with setup +54.5 ps at SS and hold +6.2 ps at FF, and its
-sign-off was still running at commit time (`runs/09-release-1.0.1.rst`). The
-figures below still come from run 08 (`runs/08-signoff-and-release.rst`).
+**Status: signed off, release 1.0.1.** Run 09 was `make signoff` from a fresh
+clone with an empty `build/` and no open rows: every own check passed and the
+sign-off run ended in SIGNOFF PASS. The release run, `signoff run
+signoff/tsa.toml --release`, judged the same build and ended in SIGNOFF PASS
+with nothing open. Release 1.0.1 is commit bc3fb7b, with release 1.0's RTL.
+Release 1.0 (commit a55f32d, run 08) did not rebuild reliably from its commit:
+a later `make signoff` of it stopped after 2 h 45 min in the post-ECO repair
+stage, where a route of the changed nets stopped on DRT-1231 and the full
+reroute after it in the same session ended with 180 violations. Release 1.0.1
+routes every ECO change in a session of its own, repairs hold to a 6 ps floor
+and mirrors the clock-tree stage's cells in a session of its own, so that
+stage repeats. The figures below come from run 09
+(`runs/09-release-1.0.1.rst`).
 
 **RTL freeze.** The RTL was frozen at commit 0e52349 with the outline, and
 changed once after the freeze for the verify rule (df51883), after the new
@@ -40,30 +40,31 @@ in its commit.
 
 ## Targets and results
 
-Figures come from run 08 (`make signoff` on a fresh clone of commit a55f32d,
-and the release run on the same build) unless a row names another run.
+Figures come from run 09 (`make signoff` on a fresh clone, release 1.0.1 at
+commit bc3fb7b, and the release run on the same build) unless a row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +53.9 ps at SS; hold +7.0 ps at SS and +3.1 ps at FF | 08 |
-| Placed standard cells | about 50,000 | 128,659 at P = 12, 17,357 um2 | 08 |
+| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +54.1 ps at SS; hold +14.4 ps at SS and +6.2 ps at FF | 09 |
+| Placed standard cells | about 50,000 | 129,699 at P = 12, 17,433 um2 | 09 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
-| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 08 |
-| Capture latency | at most 5 cycles | 4 cycles (RTL) | 08, `make capture-latency` |
+| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 09 |
+| Capture latency | at most 5 cycles | 4 cycles (RTL) | 09, `make capture-latency` |
 | Starting utilization | 48% | 48.35% on the frozen outline (47.99% at the freeze) | 08 |
-| Outline | width:height 1:1.5, die area at most 47,331 um2 | 177.606 x 266.490 um (1:1.5005), 47,330 um2 | 08 |
-| SLVT share | at most 28% of cells | 0.03% | 08, `make final-slvt` |
-| Static IR drop | at most 3% per rail at TT | 2.38% VDD, 2.40% VSS (capture window); search window 2.17%, 2.01% (IR report) | 08 |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 08, `make gds-layers` |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers on 398 of 486 windows (81.9%, eleven draws on the released GDS); LVS passes | 08 |
-| Clock tree | slew at most 60 ps at TT; port registers near the mean | 51.3 ps at TT; skew 89.2 ps at SS, port registers within 46.8 ps of the mean (window 47.6) | 08 |
-| Slew | at most 0.32 ns | 0.287 ns at SS | 08 |
-| Power | (reported) | 144.3 mW in the capture window | 08 |
-| Scan | 16 chains, every one shifts | 15 of 654 or 655 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 08, `make chain-flush` |
-| Bench | self-checking, every run passes | 12 of 12 runs pass, on RTL and both netlists | 08 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 08 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 08 |
-| Timing model | within 2% or 3 ps of the flat block | 0.0 ps worst at SS and FF, 2,290 figures each | 08, `make model-check` |
+| Outline | width:height 1:1.5, die area at most 47,331 um2 | 177.606 x 266.490 um (1:1.5005), 47,330 um2 | 09 |
+| SLVT share | at most 28% of cells | 0.03% | 09, `make final-slvt` |
+| Static IR drop | at most 3% per rail at TT | 2.38% VDD, 2.40% VSS (capture window); search window 2.17%, 2.02% (IR report) | 09 |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 09, `make gds-layers` |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers on the 98 of 486 windows that sign-off drew; LVS passes. Release 1.0's GDS: none on 398 windows (81.9%, eleven draws) | 09; 08 |
+| Clock tree | slew at most 60 ps at TT; port registers near the mean | 52.6 ps at TT; skew 89.4 ps at SS, port registers within 46.7 ps of the mean (window 47.6) | 09 |
+| Slew | at most 0.32 ns | 0.287 ns at SS | 09 |
+| Power | (reported) | 144.6 mW in the capture window | 09 |
+| Scan | 16 chains, every one shifts | 15 of 654 or 655 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 09, `make chain-flush` |
+| Bench | self-checking, every run passes | 12 of 12 runs pass, on RTL and both netlists | 09 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 09 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 09 |
+| Timing model | within 2% or 3 ps of the flat block | 0.0 ps worst at SS and FF, 2,290 figures each | 09, `make model-check` |
 
 ## Building and testing
 
@@ -84,7 +85,8 @@ checks and the whole sign-off run, recorded in `runs/signoff.csv`. The own
 checks are capture latency, four-state reset, chain flush, the floorplan and
 pin check on the final database, the SLVT share, GDS layers, the clock report,
 and, on the hand-off views, the timing-model check at SS and FF and the LEF
-check. An own check that fails must stand in `signoff/pending` under its
+check. The IR report for integration (`build/tsa/views/tsa.ir.txt`) is
+written alongside. An own check that fails must stand in `signoff/pending` under its
 target's name, a key without a colon. `make signoff RELEASE=1` applies the
 release bars instead of recording the figures.
 
@@ -95,8 +97,8 @@ views` writes the hand-off views into `build/tsa/views/` (see *Integration
 notes for tsa*). `make ir` gives the static IR drop at placement in a capture
 and a search window, and `make congestion`, `make images` and `make bumps` give
 the congestion, the pictures and the feed points. The flow runs with 12
-threads (`NUM_THREADS`); its databases repeat bit for bit up to placement, but not
-after it (see the open items).
+threads (`NUM_THREADS`); its databases repeat bit for bit through the clock
+tree, and the later stages were not run twice (see the open items).
 `build/` may be a link to a cache folder.
 
 Tools the project needs: `signoff` (the sign-off command, version 1.6d),
@@ -125,16 +127,19 @@ derived from it at build time by `scripts/derive_stack.py`.
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at P = 12, the self-checking bench (12 runs, coverage and mutants
 pass), constraints for both modes, the whole flow to GDS with scan stitching,
-clock tree, routing, ECO and post-ECO repair, the hand-off views with the
-timing-model and LEF checks, the own checks, `make signoff` from a clean
-checkout ending in SIGNOFF PASS (run 08), the release run (release 1.0), and
-CI through global placement.
+clock tree, routing, the ECO, post-ECO repair and hold stages, the hand-off
+views with the timing-model and LEF checks and the IR report, the own checks,
+`make signoff` from a clean checkout ending in SIGNOFF PASS (run 09), the
+release run (release 1.0.1), a clock-tree stage that repeats from one placed
+database, and CI through global placement.
 
 Open (none of these is a sign-off item; `signoff/pending` is empty):
 
-- The drc check draws 98 of the die's 486 windows of 10 um in a run. With ten
-  more draws on run 08's GDS, 398 windows (81.9%) have been checked at least
-  once, none with a judged marker, and 88 have not. The stock-rule markers
+- The drc check draws 98 of the die's 486 windows of 10 um in a run. Run 09's
+  draw found no judged marker. On release 1.0's GDS (run 08), ten more draws
+  brought the windows checked at least once to 398 (81.9%), none with a
+  judged marker; they were not drawn again on release 1.0.1's GDS, which
+  differs from it where the ECO stages placed and routed. The stock-rule markers
   that sign-off counts but does not judge come from the grid's via arrays
   (every cut under a wider strap breaks a via-width rule) and from the kit's
   own cells; fewer cuts would cost IR margin
