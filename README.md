@@ -17,8 +17,10 @@ orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
 **Status: signed off, release 1.0.1.** Run 09 was `make signoff` from a fresh
-clone with an empty `build/` and no open rows: every own check passed and the
-sign-off run ended in SIGNOFF PASS. The release run, `signoff run
+clone with an empty `build/` and no open rows (cloned at 91e27fe and
+fast-forwarded to bc3fb7b before its clock tree, since the stages before it
+read the same files at both commits): every own check passed and the sign-off
+run ended in SIGNOFF PASS. The release run, `signoff run
 signoff/tsa.toml --release`, judged the same build and ended in SIGNOFF PASS
 with nothing open. Release 1.0.1 is commit bc3fb7b, with release 1.0's RTL.
 Release 1.0 (commit a55f32d, run 08) did not rebuild reliably from its commit:
@@ -159,7 +161,7 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
   touched, where an existing wire meets a pin whose access points all lie
   outside the router's window. The tool names one pin per stop, so each stop
   costs a new attempt: run 09's ECO stage met two (the lock unit's flop whose
-  SE pin also stopped the failed rebuild, and a lane flop's SI) and took 63
+  SE pin also stopped the failed rebuild, and a lane flop's SI) and took 60
   minutes in three attempts, against 36 minutes for run 08's full reroute.
   No way was found to name such pins before the route
   (`runs/09-release-1.0.1.rst`).
