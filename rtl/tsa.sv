@@ -196,6 +196,7 @@ module tsa #(
   end
 
   // peak detector
+  logic                enable;
   logic                run_start;
   logic                run_verify;
   logic [14:0]         run_base;
@@ -217,6 +218,7 @@ module tsa #(
   ) u_peak (
     .clk(clk),
     .reset(reset),
+    .enable(enable),
     .run_start(run_start),
     .run_verify(run_verify),
     .searching(search_active),
@@ -240,7 +242,6 @@ module tsa #(
   );
 
   // lock control
-  logic        enable;
   logic [3:0]  lock_passes;
   logic [3:0]  loss_misses;
   logic [1:0]  step;

@@ -2,12 +2,16 @@
 // When the lanes hold a group's results, it takes them in lane order, one or two
 // a cycle, forms each metric 2 m - 1022 and keeps the first offset with the
 // largest metric and the running sum. After the run's last group it applies the
-// ratio test against the new average (search) or the kept one (verify).
+// ratio test against the new average (search) or the kept one (verify). The
+// peak and the kept average that PEAK shows load only at the edge at which the
+// lock control acts on the decision, so a read never mixes two decisions and a
+// run stopped by a disable leaves them as they were.
 module tsa_peak #(
   parameter int LANES = 16
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  enable,
   input  logic                  run_start,
   input  logic                  run_verify,
   input  logic                  searching,
@@ -194,11 +198,21 @@ module tsa_peak #(
     end
   end
 
+  // The lock control acts on a decision that is valid while it is enabled in
+  // search or verify.
+  logic decision_taken;
+
+  assign decision_taken = decision_valid && enable && searching;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       average <= '0;
-    end else if (update_final && !run_verify) begin
-      average <= new_average;
+      decision_peak <= '0;
+    end else if (decision_taken) begin
+      if (!run_verify) begin
+        average <= new_average;
+      end
+      decision_peak <= peak;
     end
   end
 
@@ -222,13 +236,11 @@ module tsa_peak #(
     if (reset) begin
       decision_pass <= 1'b0;
       decision_near <= 1'b0;
-      decision_peak <= '0;
     end else if (test_product) begin
       decision_pass <= !test_margin[19];
       decision_near <= peak_offset == candidate_offset
                        || peak_offset == candidate_offset + 15'd1
                        || peak_offset + 15'd1 == candidate_offset;
-      decision_peak <= peak;
     end
   end
 
