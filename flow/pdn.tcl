@@ -12,41 +12,66 @@ foreach net {VDD VSS} {
   }
 }
 
-# Signal pins clear of the straps on their layer
+# Signal pins out of line with the straps on their layer: a pin's column
+# across a strap layer's direction (x on a vertical layer, y on a horizontal
+# one) keeps 0.072 um from every strap that runs in that direction, so the
+# pin's wire runs into the core between the straps.
 set block [ord::get_db_block]
 set clearance [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
-set supply_boxes {}
+set supply_spans {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        lappend supply_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set direction [$layer getDirection]
+      if {$direction eq "VERTICAL" && [$box getDY] > [$box getDX]} {
+        lappend supply_spans [list [$layer getName] [$box xMin] [$box xMax]]
+      } elseif {$direction eq "HORIZONTAL" && [$box getDX] > [$box getDY]} {
+        lappend supply_spans [list [$layer getName] [$box yMin] [$box yMax]]
       }
     }
   }
 }
+if {[llength $supply_spans] == 0} {
+  flow_fail "no supply straps to hold the pins against"
+}
 set crowded {}
+set pins_checked 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
-      set layer [[$pin_box getTechLayer] getName]
-      foreach supply $supply_boxes {
-        lassign $supply supply_layer x0 y0 x1 y1
-        if {$supply_layer eq $layer
-            && [$pin_box xMin] < $x1 + $clearance && [$pin_box xMax] > $x0 - $clearance
-            && [$pin_box yMin] < $y1 + $clearance && [$pin_box yMax] > $y0 - $clearance} {
+      set layer [$pin_box getTechLayer]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set low [$pin_box xMin]
+        set high [$pin_box xMax]
+      } else {
+        set low [$pin_box yMin]
+        set high [$pin_box yMax]
+      }
+      incr pins_checked
+      foreach supply $supply_spans {
+        lassign $supply supply_layer span_low span_high
+        if {$supply_layer eq [$layer getName] && $low < $span_high + $clearance && $high > $span_low - $clearance} {
           lappend crowded [$bterm getName]
+          break
         }
       }
     }
   }
 }
-if {[llength $crowded] > 0} {
-  flow_fail "[llength $crowded] pins closer than 0.072 um to a strap: [lrange $crowded 0 9]"
+if {$pins_checked == 0} {
+  flow_fail "no signal pins to check against the straps"
 }
+if {[llength $crowded] > 0} {
+  flow_fail "[llength $crowded] pins in line with a strap, or closer than 0.072 um to one: [lrange $crowded 0 9]"
+}
+puts "pdn: $pins_checked signal pins out of line with the straps on their layers"
 
 report_stage 3_pdn
 save_stage 3_pdn

@@ -142,22 +142,24 @@ proc m4_track {y} {
   return [expr {$::m4_track_offset + round(($y - $::m4_track_offset) / $::m4_track_pitch) * $::m4_track_pitch}]
 }
 
-# M5 tracks clear of the straps. pdngen centres the pair's first strap on
-# the offset from the core edge, and a pin keeps two tracks off the pair to
+# M5 tracks clear of the straps. The grid lays three strap pairs in each
+# pitch, a third of it apart, and pdngen centres each pair's first strap on
+# its offset from the core edge. A pin keeps two tracks off every pair to
 # meet the wide-wire spacing.
 proc m5_free_tracks {x0 x1} {
   set pair [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
   set keep [expr {2 * $::m5_track_pitch}]
+  set period [expr {$::m5_strap_pitch / 3.0}]
   set tracks {}
   set first [expr {int(ceil(($x0 - $::m5_track_offset) / $::m5_track_pitch))}]
   set last [expr {int(floor(($x1 - $::m5_track_offset) / $::m5_track_pitch))}]
   for {set index $first} {$index <= $last} {incr index} {
     set x [expr {$::m5_track_offset + $index * $::m5_track_pitch}]
-    set phase [expr {fmod($x - ($::core_margin_x + $::m5_strap_offset - $::m5_strap_width / 2.0), $::m5_strap_pitch)}]
+    set phase [expr {fmod($x - ($::core_margin_x + $::m5_strap_offset - $::m5_strap_width / 2.0), $period)}]
     if {$phase < 0} {
-      set phase [expr {$phase + $::m5_strap_pitch}]
+      set phase [expr {$phase + $period}]
     }
-    if {$phase > $pair + $keep && $phase < $::m5_strap_pitch - $keep} {
+    if {$phase > $pair + $keep && $phase < $period - $keep} {
       lappend tracks $x
     }
   }
