@@ -196,7 +196,9 @@ the next message. All four read 0 from the third rising edge of ``clk`` after
 A lock message (``msg_locked`` = 1) says that the training sequence (TS) has
 been found and confirmed. A loss message (``msg_locked`` = 0) says that the
 lock was lost, or that the block was disabled while locked. Both carry the
-position and template of the TS that was locked.
+candidate's position and template as they are when the message is sent, so a
+loss message after a move that no lock message has confirmed carries the moved
+position.
 
 A lock message can also follow another lock message with no loss message
 between them. This happens when the TS moves by one symbol while the block is
@@ -205,6 +207,14 @@ stays locked, moves to the new position when two frames in a row show it,
 confirms it on ``COUNTS.LOCK_PASSES`` later frames, and then sends it in a new
 lock message. Until then the previous message
 stands. The latest lock message always gives the current position.
+
+The lock control acts on a search or verify decision 6 + 16 n + 12 +
+ceil(P / ceil(P / 16)) rising edges of ``clk`` after the edge that samples the
+last beat of its capture, where n is the number of groups read:
+G = ceil(32768 / P) for a search, and 1 or 2 for a verify (46 or 62 edges at
+P = 12). ``STATUS.STEP`` leaves capture at the fourth edge after that beat.
+``msg_valid`` rises at the edge after the decision, and the next capture takes
+the first valid beat sampled from the second edge after it.
 
 ``msg_position`` is relative to the message itself. Take the first valid beat
 sampled at or after the cycle in which ``msg_valid`` is high, that is, the beat
@@ -244,8 +254,10 @@ An access is a four-step exchange in the ``reg_clk`` domain:
    new request.
 
 With both domains out of reset, the acknowledge follows the request within 12
-``reg_clk`` cycles. ``reg_rdata`` keeps the last read's data until the next read
-completes, and is 0 after a register-domain reset.
+``reg_clk`` cycles, counted from the first rising edge of ``reg_clk`` that
+samples ``reg_req`` high to the edge that samples ``reg_ack`` high, with both
+clocks at the periods of the port table. ``reg_rdata`` keeps the last read's
+data until the next read completes, and is 0 after a register-domain reset.
 
 Addresses are byte addresses of 32-bit registers. An address that names no
 register reads 0 and ignores writes, and is acknowledged like any other. Fields
@@ -280,7 +292,8 @@ marked RO ignore writes. Bits that no field uses read 0.
      - ``THRESHOLD.AVG_FLOOR``
      - 25:16
      - 16
-     - RW. Least value of the average in the ratio test.
+     - RW. Least value of the average in the ratio test, unsigned (0 to
+       1023).
    * - 0x00C
      - ``COUNTS.LOCK_PASSES``
      - 3:0
@@ -301,7 +314,9 @@ marked RO ignore writes. Bits that no field uses read 0.
      - ``STATUS.LOCKED``
      - 4
      - 0
-     - RO. The last message sent was a lock message.
+     - RO. The last message sent was a lock message. Changes at the
+       decision that sends the message, one ``clk`` cycle before that
+       message's ``msg_valid``.
    * - 0x010
      - ``STATUS.CANDIDATE``
      - 5
@@ -323,13 +338,15 @@ marked RO ignore writes. Bits that no field uses read 0.
      - 14:0
      - 0
      - RO. Buffer position of the candidate (internal frame reference), as
-       found by the search or moved by a verify.
+       found by the search or moved by a verify. Kept when the candidate is
+       dropped. ``STATUS.CANDIDATE`` tells whether it is held.
    * - 0x014
      - ``CANDIDATE.TEMPLATE``
      - 18:16
      - 0
      - RO. Template of the candidate, coded as ``msg_template``, from the
-       same search or verify as the offset.
+       same search or verify as the offset. Kept when the candidate is
+       dropped. ``STATUS.CANDIDATE`` tells whether it is held.
    * - 0x018
      - ``PEAK.PEAK``
      - 10:0
@@ -406,7 +423,9 @@ Where two events meet on one register or resource, the outcome is as follows.
   - A request that is pending when the reset starts, or raised during it,
     stays unacknowledged and is performed at the third rising edge of ``clk``
     after ``rst_n`` rises, or later if the request reaches the main side later.
-    Its write takes effect and its read returns the value after the reset.
+    Its write takes effect and its read returns the value after the reset. It
+    is acknowledged within 12 ``reg_clk`` cycles of the third rising edge of
+    ``clk`` after ``rst_n`` rises.
   - An access that was performed before the reset completes at the port
     normally, even when its acknowledge arrives during the reset. Its write is
     lost, because the reset then restores the register's reset value, and the
@@ -418,11 +437,14 @@ Where two events meet on one register or resource, the outcome is as follows.
   its settings afterwards.
 - **Register-port reset alone.** ``reg_rst_n`` must stay low for at least two
   rising edges of ``reg_clk``. From the second of them until the bridge is
-  released, ``reg_ack`` is low and ``reg_rdata`` is 0. The search and lock keep running and the register values are
-  kept. An access cut by this reset may or may not have taken effect. After the
-  reset, the bridge takes no request until it has seen the main side's
-  acknowledge low, so an acknowledge left over from the cut access is never
-  taken for a new one.
+  released, ``reg_ack`` is low and ``reg_rdata`` is 0. The search and lock
+  keep running and the register values are kept. An access cut by this reset
+  may or may not have taken effect. A request held high through the reset is
+  taken as a new access once the bridge is released, so an access cut by the
+  reset may be performed twice. Every write in the map gives the same result
+  when it is performed twice. After the reset, the bridge takes no request
+  until it has seen the main side's acknowledge low, so an acknowledge left
+  over from the cut access is never taken for a new one.
 - **Accesses after a reset.** A main-domain beat is accepted from the third
   rising edge of ``clk`` after ``rst_n`` rises, and a register access is
   performed from the same edge. The two edges before it belong to the

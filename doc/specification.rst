@@ -344,7 +344,7 @@ Clocks, resets and modes
      - 8 ps, 120 ps
 
 The two clocks are asynchronous in both modes. Timing is signed off at SS
-0.63 V 100 C and FF 0.77 V 25 C with 5% on-chip variation early and late, on
+0.63 V 100 C and FF 0.77 V 0 C with 5% on-chip variation early and late, on
 cells and nets, and 10% on the SRAM, which has only a typical view. Power and IR
 drop are at TT 0.70 V. LVT is the base flavour (flops and clock cells), and SLVT
 is at most 28% of the standard cells.
