@@ -145,7 +145,8 @@ proc m4_track {y} {
 # M5 tracks clear of the straps. The grid lays three strap pairs in each
 # pitch, a third of it apart, and pdngen centres each pair's first strap on
 # its offset from the core edge. A pin keeps two tracks off every pair to
-# meet the wide-wire spacing.
+# meet the wide-wire spacing. The macros' own straps are dense across the
+# whole spine, so no pin stands in the spine's columns.
 proc m5_free_tracks {x0 x1} {
   set pair [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
   set keep [expr {2 * $::m5_track_pitch}]
@@ -159,14 +160,16 @@ proc m5_free_tracks {x0 x1} {
     if {$phase < 0} {
       set phase [expr {$phase + $period}]
     }
-    if {$phase > $pair + $keep && $phase < $period - $keep} {
+    set beside_spine [expr {$x < $::spine_x0 - $keep || $x > $::spine_x1 + $keep}]
+    if {$beside_spine && $phase > $pair + $keep && $phase < $period - $keep} {
       lappend tracks $x
     }
   }
   return $tracks
 }
 
-# Place names on free M5 tracks, every step-th one, centred on x.
+# Place names on free M5 tracks, every step-th one, as near to center_x as
+# the free tracks allow.
 proc place_vertical_pins {names layer edge_y center_x step} {
   set count [llength $names]
   set span [expr {$count * $step * $::m5_track_pitch * 1.6 + 4 * $::m5_strap_pitch}]
@@ -178,7 +181,16 @@ proc place_vertical_pins {names layer edge_y center_x step} {
   if {[llength $picked] < $count} {
     flow_fail "only [llength $picked] free M5 tracks for $count pins near x = $center_x"
   }
-  set start [expr {([llength $picked] - $count) / 2}]
+  set start 0
+  set best_distance {}
+  for {set first 0} {$first + $count <= [llength $picked]} {incr first} {
+    set middle [expr {([lindex $picked $first] + [lindex $picked [expr {$first + $count - 1}]]) / 2.0}]
+    set distance [expr {abs($middle - $center_x)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set start $first
+      set best_distance $distance
+    }
+  }
   foreach name $names {
     place_edge_pin $name $layer [lindex $picked $start] $edge_y $::vertical_pin_size
     incr start
@@ -223,7 +235,7 @@ set register_pins [concat reg_clk reg_rst_n reg_req reg_write reg_ack \
   [bus reg_addr 12] [bus reg_wdata 32] [bus reg_rdata 32]]
 place_vertical_pins $register_pins M5 $pin_inset [expr {($spine_x1 + $core_x0 + $core_width) / 2.0}] 3
 
-# North: clock, reset and scan in the middle, clk at the centre
+# North: clock, reset and scan as near the middle as the spine's straps allow
 set north_pins [concat [bus scan_in 16] rst_n clk scan_en [bus scan_out 16]]
 place_vertical_pins $north_pins M5 [expr {$die_height - $pin_inset}] [expr {$die_width / 2.0}] 3
 
