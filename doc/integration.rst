@@ -41,7 +41,8 @@ Pins
 Signal pins touch the die edge. Pins on the west and east edges are on M4
 (0.240 x 0.024 um) and pins on the north and south edges on M5
 (0.024 x 0.240 um). The positions below are pin centres in the power-grid stage
-database (``build/tsa/3_pdn.odb``) of run 05, on the frozen outline, and run 09's abstract matches them (``make lef-check``).
+database (``build/tsa/3_pdn.odb``) of run 10, on the frozen outline, and run
+10's abstract matches them (``make lef-check``).
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +70,12 @@ database (``build/tsa/3_pdn.odb``) of run 05, on the frozen outline, and run 09'
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
        ``reg_addr``, ``reg_wdata``, ``reg_rdata``, west to east, bit 0 of each
        bus first
-     - x = 129.372 to 141.900
+     - x = 127.644 to 143.724
    * - North
      - M5
      - ``scan_in[0]`` to ``[15]``, ``rst_n``, ``clk``, ``scan_en``,
        ``scan_out[0]`` to ``[15]``, west to east
-     - x = 86.076 to 91.500
+     - x = 94.860 to 101.772
    * - Area
      - M7
      - ``VDD``, ``VSS``

@@ -456,11 +456,12 @@ frozen outline gives. The verify rule's change after the freeze raised it to
   array, which fills the east third.
 - The peak detector, lock control and message registers are at the middle of the
   east edge. The register bridge is at the south edge and the register file
-  between it and the peak detector. Clock and scan pins are at the middle of the
-  north edge.
+  between it and the peak detector. Clock and scan pins are on the north edge,
+  just east of the spine, which is as near the edge's middle as the macros' M5
+  straps allow.
 
 Pins sit on M4 on the west and east edges and on M5 on the north and south,
-clear of the grid. The sizes that follow from the first synthesis are recorded
+clear of the grid, so that no strap on a pin's layer stands in line with it. The sizes that follow from the first synthesis are recorded
 in the run records and in the README.
 
 Power grid
