@@ -83,7 +83,11 @@ set_case_analysis 0 [get_ports scan_en]
 # New and resized cells only are legalized and routed
 lassign [changed_cells $masters_before] cells nets
 legalize_changes $cells
-global_route -end_incremental
+# The changed nets' global route may leave a gcell or two over capacity
+# around the edits (run 10 left one unit on M2 beside 21 hold buffers).
+# Their detailed route clears it, and route_changes fails unless that route
+# ends clean.
+global_route -end_incremental -allow_congestion -verbose
 puts "eco: [llength $cells] cells added or resized"
 report_stage 7_eco
 if {[llength $cells] > 0} {

@@ -114,7 +114,9 @@ if {[llength $moved] == 0} {
   exit
 }
 legalize_changes $moved
-global_route -end_incremental
+# A gcell or two over capacity is left to the detailed route, as in the ECO
+# stage.
+global_route -end_incremental -allow_congestion -verbose
 route_changes $touched_nets 7_1_eco
 
 # The result, on a fresh extraction

@@ -31,7 +31,9 @@ set_case_analysis 0 [get_ports scan_en]
 lassign [changed_cells $masters_before] cells nets
 puts "eco_hold: [llength $cells] hold cells"
 legalize_changes $cells
-global_route -end_incremental
+# A gcell or two over capacity is left to the detailed route, as in the ECO
+# stage.
+global_route -end_incremental -allow_congestion -verbose
 report_stage 7_2_eco
 route_changes $nets 7_2_eco
 
