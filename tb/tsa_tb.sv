@@ -494,6 +494,7 @@ module tsa_tb;
   // Main-clock monitor
 
   int unsigned cycle = 0;
+  realtime clk_edge_time = 0.0;
   int unsigned watchdog_cycles = 100000;
   bit first_beat_pending = 1'b1;
   int unsigned first_beat = 0;
@@ -602,6 +603,7 @@ module tsa_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_edge_time = $realtime;
     if (cycle > watchdog_cycles) begin
       fatal($sformatf("watchdog: %s ran past %0d cycles", scene_name, watchdog_cycles));
     end
@@ -1112,6 +1114,7 @@ module tsa_tb;
   real clk_period = 0.952;
   real reg_period = 4.0;
   real reg_phase = 1.3;
+  real reg_stretch = 0.0;
 
   // Drive rst_n 30% into a clk cycle, clear of both edges.
   task automatic set_main_reset(input bit level);
@@ -1136,6 +1139,28 @@ module tsa_tb;
     while (first_beat_pending && stream_mode != STREAM_OFF) begin
       @(posedge clk);
     end
+  endtask
+
+  // Place the next register access on clk edge `target`. The bridge takes a
+  // request at a reg_clk rising edge, and the main side performs it on the third
+  // clk edge after that, behind its two-flop synchronizer. We stretch one low
+  // phase of reg_clk so that a rising edge falls half a clk period after edge
+  // target - 3, clear of both clk edges, and return one and a half reg_clk
+  // periods before it, so that an access started then is taken on that edge.
+  task automatic align_access(input int unsigned target);
+    realtime take_time;
+    realtime rise_time;
+    real periods;
+    take_time = clk_edge_time + (real'(target) - real'(cycle) - 3.0) * clk_period + clk_period / 2.0;
+    if (take_time - $realtime < 6.0 * reg_period) begin
+      fatal($sformatf("an access at clk edge %0d was set up too late, at edge %0d", target, cycle));
+    end
+    #(take_time - 4.0 * reg_period - $realtime);
+    @(negedge reg_clk);
+    rise_time = $realtime + reg_period / 2.0;
+    periods = (take_time - rise_time) / reg_period;
+    reg_stretch = take_time - rise_time - $floor(periods) * reg_period;
+    #(take_time - 1.5 * reg_period - $realtime);
   endtask
 
   task automatic check_id();
@@ -1176,10 +1201,15 @@ module tsa_tb;
     end
   endtask
 
-  function automatic int specified_search_cycles();
+  // cycles from the first read of a search or verify of `groups` groups to its decision
+  function automatic int run_cycles(int groups);
     int per_cycle;
     per_cycle = (lanes + 15) / 16;
-    return 16 * search_groups() + 12 + (lanes + per_cycle - 1) / per_cycle;
+    return 16 * groups + 12 + (lanes + per_cycle - 1) / per_cycle;
+  endfunction
+
+  function automatic int specified_search_cycles();
+    return run_cycles(search_groups());
   endfunction
 
   // Full-rate stream, default registers, one acquisition to lock, then a
@@ -1415,7 +1445,8 @@ module tsa_tb;
     check_loss();
   endtask
 
-  // Loss on a stream without TS, re-acquisition on a moved TS, and disable
+  // Loss on a stream without TS, re-acquisition on a moved TS, disable, and
+  // PEAK and STATUS where a read or a disable meets a decision
   task automatic test_reacquire();
     load_case("ts_09652", 1'b0, 1'b0, 0, KEEP_BOTH);
     stream_mode = STREAM_FULL;
@@ -1466,6 +1497,123 @@ module tsa_tb;
     wait_step(STEP_IDLE, 200);
     poll_for(2000);
     check_events();
+
+    decision_sweep("ts_09652");
+  endtask
+
+  // PEAK around decisions
+  //
+  // Each point starts from a main reset released on frame line 0, so the
+  // first capture's last beat is seen at the ports, on clk edge L. The search
+  // decision is acted on at edge L + 6 + SEARCH_CYCLES, the verify's capture
+  // takes beats from the second edge after that, and the verify's decision
+  // follows its own last beat by 6 + run_cycles(n) edges for its n groups.
+  // A PEAK read is placed on an edge around the search decision, and a
+  // disable on one around the verify decision. The verify's frame has one
+  // polarization replaced by noise, so its peak differs from the search's.
+
+  localparam int DECISION_POINTS = 5;
+
+  // clk edge of the PEAK read, from the search decision
+  int read_offsets [DECISION_POINTS] = '{-3, -2, -1, 0, 1};
+  // first clk edge that sees ENABLE low, from the verify decision
+  int disable_offsets [DECISION_POINTS] = '{-6, -5, -3, 0, 1};
+
+  task automatic decision_sweep(input string name);
+    logic [31:0] pair_before;
+    logic [31:0] pair_read;
+    logic [31:0] pair_after;
+    logic [31:0] status;
+    logic [31:0] candidate_word;
+    logic [31:0] peak_word;
+    logic [31:0] verify_word;
+    int unsigned search_decision;
+    int unsigned verify_decision;
+    int groups;
+    int lane;
+    int verify_peak;
+    int reads_before;
+    int reads_after;
+    int stopped;
+    int decided;
+    string what;
+
+    watchdog_cycles = cycle + DECISION_POINTS * (search_budget() + 3000);
+    reads_before = 0;
+    reads_after = 0;
+    stopped = 0;
+    decided = 0;
+    for (int point = 0; point < DECISION_POINTS; point++) begin
+      load_case(name, 1'b0, 1'b0, 0, KEEP_BOTH);
+      set_main_reset(1'b0);
+      repeat (4) @(posedge clk);
+      release_main_reset_on_line(0);
+      while (!capture_end_seen) begin
+        @(posedge clk);
+      end
+      search_decision = capture_end_cycle + 6 + specified_search_cycles();
+      load_case(name, 1'b0, 1'b0, 0, scene_later_template[2] ? BLANK_Y : BLANK_X);
+      verify_peak = scene_verify_peak;
+
+      // a read that meets the search decision returns the pair before it or the one after it
+      reg_read(ADDR_PEAK, pair_before);
+      align_access(search_decision + read_offsets[point]);
+      reg_read(ADDR_PEAK, pair_read);
+      reg_read(ADDR_PEAK, pair_after);
+      what = $sformatf("PEAK read %0d edges from the search decision", read_offsets[point]);
+      $display("%s: %h, %h before and %h after", what, pair_read, pair_before, pair_after);
+      if (pair_before[26:16] == pair_after[26:16] || pair_before[10:0] == pair_after[10:0]) begin
+        fatal($sformatf("%s: the search left a field of PEAK %h as it was", what, pair_after));
+      end
+      if (pair_read == pair_before) begin
+        reads_before++;
+      end else if (pair_read == pair_after) begin
+        reads_after++;
+      end else begin
+        error($sformatf("%s: %h mixes %h before the decision and %h after it", what, pair_read, pair_before,
+                        pair_after));
+      end
+
+      // a disable that meets the verify decision stops the verify or lets it decide
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_CANDIDATE, candidate_word);
+      if (!status[5] || status[1:0] != 2'(STEP_CAPTURE)) begin
+        fatal($sformatf("%s search: STATUS %h, expected a candidate and its capture", name, status));
+      end
+      if (signed_field(pair_after, 0, 11) == verify_peak) begin
+        fatal($sformatf("%s: the verify frame peaks at %0d, as the search did", name, verify_peak));
+      end
+      lane = int'(candidate_word[14:0]) % lanes;
+      groups = 1 + (lane == 0 ? 1 : 0) + (lane == lanes - 1 || candidate_word[14:0] == 15'h7fff ? 1 : 0);
+      verify_decision = search_decision + 2 + BEATS - 1 + 6 + run_cycles(groups);
+      verify_word = {pair_after[31:16], 5'd0, 11'(verify_peak)};
+      align_access(verify_decision + disable_offsets[point] - 1);
+      reg_write_word(ADDR_CONTROL, 32'h0);
+      reg_read(ADDR_PEAK, peak_word);
+      reg_read(ADDR_STATUS, status);
+      what = $sformatf("disable seen %0d edges from the verify decision", disable_offsets[point]);
+      $display("%s: PEAK %h, STATUS %h", what, peak_word, status);
+      check_status_word(status);
+      if (status[1:0] != 2'(STEP_IDLE) || status[5]) begin
+        error($sformatf("%s: STATUS %h, expected idle without a candidate", what, status));
+      end
+      if (peak_word == pair_after && status[11:8] == 4'd0) begin
+        stopped++;
+      end else if (peak_word == verify_word && status[11:8] == 4'd1) begin
+        decided++;
+      end else begin
+        error($sformatf("%s: PEAK %h with %0d passes, expected %h with none (stopped) or %h with one (decided)",
+                        what, peak_word, status[11:8], pair_after, verify_word));
+      end
+    end
+    $display("PEAK reads across a search decision: %0d before, %0d after", reads_before, reads_after);
+    $display("disables across a verify decision: %0d stopped, %0d decided", stopped, decided);
+    if (reads_before == 0 || reads_after == 0) begin
+      error("the PEAK reads did not fall on both sides of the search decision");
+    end
+    if (stopped == 0 || decided == 0) begin
+      error("the disables did not fall on both sides of the verify decision");
+    end
   endtask
 
   // Slips of the stream ahead of the block
@@ -2475,7 +2623,14 @@ module tsa_tb;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(reg_phase);
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+        forever begin
+          #(reg_period / 2.0);
+          if (!reg_clk && reg_stretch > 0.0) begin
+            #(reg_stretch);
+            reg_stretch = 0.0;
+          end
+          reg_clk = ~reg_clk;
+        end
       end
     join_none
 
