@@ -28,6 +28,39 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
+
+# Hops that the repair leaves
+# repair_timing can leave an endpoint under the margin at FF where a flop
+# drives the next flop's scan input with no logic between. In run 10 such a
+# hop, u_capture into lane 1, stayed at +1.6 ps before the repair and +2.0
+# after it. Each endpoint still under the margin gets a buffer of its own
+# next to it, up to three in a row.
+set hop_buffer BUFx2_ASAP7_75t_L
+set hop_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin_ps]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      puts "eco_hold: [get_full_name $pin] is a port, left to the final check"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr hop_buffers
+    set buffer [insert_buffer -buffer_cell $hop_buffer -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_hop_${hop_buffers}_ -net_name eco_hold_hop_net_${hop_buffers}_]
+    puts [format "eco_hold: round %d, %s at %.1f ps gets %s" $round [get_full_name $pin] \
+      [get_property $end slack] [get_full_name $buffer]]
+  }
+}
+puts "eco_hold: $hop_buffers buffers in front of hops"
+
 lassign [changed_cells $masters_before] cells nets
 puts "eco_hold: [llength $cells] hold cells"
 legalize_changes $cells
