@@ -24,40 +24,52 @@ if {[llength $late] == 0} {
   exit
 }
 set masters_before [instance_masters]
+
+# Endpoints under the margin on this extraction
+# repair_timing judges hold on its own estimate of the nets, which can read
+# a direct flop-to-flop hop several picoseconds better than the extraction.
+# In run 10 it left u_capture's beat_row into lane 1's scan input at +1.6 ps
+# here and +2.0 ps routed, with nothing inserted. So the short endpoints are
+# taken from the extraction, and each one that the repair leaves on its old
+# net gets a buffer of its own next to it.
+set short_ends {}
+foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin_ps] {
+  set pin [get_property $end endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    puts "eco_hold: [get_full_name $pin] is a port, left to the repair"
+    continue
+  }
+  lappend short_ends [list $pin $iterm [[$iterm getNet] getName] [get_property $end slack]]
+}
+puts "eco_hold: [llength $short_ends] endpoints under $eco_hold_margin_ps ps at FF on the extraction"
+
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 
 # Hops that the repair leaves
-# repair_timing can leave an endpoint under the margin at FF where a flop
-# drives the next flop's scan input with no logic between. In run 10 such a
-# hop, u_capture into lane 1, stayed at +1.6 ps before the repair and +2.0
-# after it. Each endpoint still under the margin gets a buffer of its own
-# next to it, up to three in a row.
 set hop_buffer BUFx2_ASAP7_75t_L
+set hop_setup_floor_ps 50
 set hop_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin_ps]
-  if {[llength $ends] == 0} {
-    break
+foreach short $short_ends {
+  lassign $short pin iterm net_name slack
+  if {[[$iterm getNet] getName] ne $net_name} {
+    continue
   }
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      puts "eco_hold: [get_full_name $pin] is a port, left to the final check"
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    incr hop_buffers
-    set buffer [insert_buffer -buffer_cell $hop_buffer -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_hop_${hop_buffers}_ -net_name eco_hold_hop_net_${hop_buffers}_]
-    puts [format "eco_hold: round %d, %s at %.1f ps gets %s" $round [get_full_name $pin] \
-      [get_property $end slack] [get_full_name $buffer]]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hop_setup_floor_ps} {
+    puts [format "eco_hold: %s at %.1f ps keeps its net, with %.1f ps of setup" [get_full_name $pin] $slack $setup_slack]
+    continue
   }
+  lassign [[$iterm getInst] getLocation] x y
+  incr hop_buffers
+  set buffer [insert_buffer -buffer_cell $hop_buffer -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_hop_${hop_buffers}_ -net_name eco_hold_hop_net_${hop_buffers}_]
+  puts [format "eco_hold: %s at %.1f ps gets %s" [get_full_name $pin] $slack [get_full_name $buffer]]
 }
 puts "eco_hold: $hop_buffers buffers in front of hops"
 
