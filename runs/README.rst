@@ -118,6 +118,16 @@ FF. Area is standard cells without taps, fill or macros.
      - 0
      - 129,699, 17,433 um2
      - `09-release-1.0.1.rst`
+   * - 10
+     - e53cc8a
+     - GDS; sign-off not run
+     - +43.0
+     - 0
+     - +9.7
+     - 0 (1 in the ECO stage)
+     - not run
+     - 129,106, 17,340 um2
+     - `10-peak-and-pins.rst`
 
 Run 02a also gave the static IR drop at placement, 8.37% (VDD) and 8.55%
 (VSS), and run 02b 4.24% and 4.48%, both against a limit of 3%.

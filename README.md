@@ -10,13 +10,24 @@ M7 at 1.05 GHz. The method is differential phase correlation (*Differential
 Phase Frame Synchronization for Coherent Transponders*, IEEE Photonics
 Technology Letters, 2013).
 
-![Routed tsa](runs/09-routed.png)
+![Routed tsa](runs/10-routed.png)
 
-The picture is the routed block of run 09 (flops coloured by unit: front end
+The picture is the routed block of run 10 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: signed off, release 1.0.1.** Run 09 was `make signoff` from a fresh
+**Status: the present commit is not signed off.** Since release 1.0.1 the
+`PEAK` register loads only at the decision that the lock control acts on
+(fa6336a), the north and south pins stand clear of every M5 strap, which the
+grid stage checks (20a5eb3, 54c32c9), and the hold stage buffers the scan hops
+that `repair_timing` leaves short (e53cc8a). Run 10 laid this out from a fresh
+clone to GDS with setup +43.0 ps at SS and hold +9.7 ps at FF, but 22 port
+registers sit up to 50.7 ps from the mean clock arrival at SS, outside the
+47.6 ps window, and its sign-off and release runs were not made
+(`runs/10-peak-and-pins.rst`). The figures in the table below are still run
+09's unless a row names run 10.
+
+**Release 1.0.1, signed off with the RTL before fa6336a.** Run 09 was `make signoff` from a fresh
 clone with an empty `build/` and no open rows (cloned at 91e27fe and
 fast-forwarded to bc3fb7b before its clock tree, since the stages before it
 read the same files at both commits): every own check passed and the sign-off
@@ -49,6 +60,8 @@ another run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +54.1 ps at SS; hold +14.4 ps at SS and +6.2 ps at FF | 09 |
+| Clock, present commit | as above | setup +43.0 ps at SS; hold +11.4 ps at SS and +9.7 ps at FF (flow's report, not sign-off) | 10 |
+| Clock tree, present commit | port registers near the mean | 22 of 1,110 port registers outside the 47.6 ps window at SS, worst 50.7 ps (flow's report) | 10 |
 | Placed standard cells | about 50,000 | 129,699 at P = 12, 17,433 um2 | 09 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
 | Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 09 |
@@ -126,7 +139,20 @@ derived from it at build time by `scripts/derive_stack.py`.
 
 ## Open items
 
-Closed: the specification and interface, the reference model and its cases,
+Open for the present commit (run 10, `runs/10-peak-and-pins.rst`):
+
+- The sign-off run and the release run of the layout with the `PEAK` repair
+  and the moved pins were not made, so `runs/signoff.csv` still holds run 09.
+- 22 port registers lie outside the 47.6 ps window around the mean clock
+  arrival at SS on run 10's final database (worst 50.7 ps; 41.0 ps at its
+  clock-tree stage, 46.7 ps in run 09). It has not been mended.
+- The hold stage's hop buffers (55 in run 10) sit in front of some front-end
+  input registers, and their effect on the input budgets was not checked.
+
+Closed: the `PEAK` register's loads (testbench sweeps of a read across a
+search decision and of a disable across a verify decision, which fail on the
+RTL before fa6336a), the north and south pins clear of every M5 strap with a
+grid-stage check that was seen to fail, the specification and interface, the reference model and its cases,
 the full RTL at P = 12, the self-checking bench (12 runs, coverage and mutants
 pass), constraints for both modes, the whole flow to GDS with scan stitching,
 clock tree, routing, the ECO, post-ECO repair and hold stages, the hand-off
