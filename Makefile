@@ -108,7 +108,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 # Clock leaf drivers, slew and capacitance on the ECO's own extraction
 eco-extracted: $(BUILD)/7_1_eco.odb
 $(BUILD)/7_1_eco.inputs: FORCE $(BUILD)/7_eco.odb
-	$(call input_hashes,$(BUILD)/7_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_extracted.tcl $(ECO_ROUTE) flow/$(BLOCK)/clock.tcl $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/7_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_extracted.tcl $(ECO_ROUTE) flow/$(BLOCK)/clock.tcl scripts/report_clock.tcl $(SDC_FILES),)
 $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco.inputs
 	$(OPENROAD) -log $(LOGS)/7_1_eco.log flow/$(BLOCK)/eco_extracted.tcl > /dev/null
 
