@@ -101,7 +101,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 ECO_ROUTE := flow/route_eco.tcl flow/extract.tcl
 eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.inputs: FORCE $(BUILD)/6_route.odb
-	$(call input_hashes,$(BUILD)/6_route.odb $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ECO_ROUTE) $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/6_route.odb $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/clock.tcl $(ECO_ROUTE) $(SDC_FILES),)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	$(OPENROAD) -log $(LOGS)/7_eco.log flow/$(BLOCK)/eco.tcl > /dev/null
 

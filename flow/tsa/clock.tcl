@@ -27,6 +27,17 @@ set balance_corner SS
 set balance_tolerance_ps 15
 set balance_delay_buffer BUFx4_ASAP7_75t_L
 
+# Clock driver sizes, each with the next larger one, for the ECO stages
+set clock_upsizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+
 # Macro clocks
 # The macros sit on clk. Each pair in one channel gets its clock from a
 # buffer beside its pins, tapped where the pins see the clock this much ahead

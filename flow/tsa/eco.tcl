@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $block_dir/setup.tcl
+source $block_dir/clock.tcl
 
 # Timing on the routed stage's own extraction, so that the edits see the
 # slack that sign-off will see
@@ -28,15 +29,6 @@ global_route -start_incremental
 # each leaf net whose registers see more than routed_clock_slew_ps at SS is
 # sized up one step before hold is repaired.
 set routed_clock_slew_ps 55
-set upsizes {
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
-  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
-  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-}
 set db [ord::get_db]
 set leaf_nets [dict create]
 foreach inst [$block getInsts] {
@@ -63,11 +55,11 @@ dict for {net_name sinks} $leaf_nets {
     }
   }
   set master_name [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
-  if {![dict exists $upsizes $master_name]} {
+  if {![dict exists $clock_upsizes $master_name]} {
     puts [format "eco: clock net %s reaches %.1f ps, driver %s has no larger size" $net_name $slowest $master_name]
     continue
   }
-  $driver swapMaster [$db findMaster [dict get $upsizes $master_name]]
+  $driver swapMaster [$db findMaster [dict get $clock_upsizes $master_name]]
   incr upsized
 }
 puts "eco: $upsized clock drivers sized up"

@@ -98,6 +98,319 @@ dict for {net_name slowest} $slow {
   }
 }
 
+# Port registers against their clock's mean
+# Sign-off holds each register on a port path within a window of its clock's
+# mean arrival, 5% of the period (47.6 ps for clk), at every corner. The
+# tree balances on placement's estimate of the clock wires. Routed, in run
+# 10, the mean of clk came 22 ps earlier while the front end's input
+# registers kept their arrival, and 22 of them ended up to 50.7 ps from the
+# mean at SS. Here each clock unit (a leaf buffer or a clock gate, with the
+# registers below it) whose port registers lie further from the mean than
+# the window less a margin moves to another tap of its own clock, the one
+# that brings them nearest the middle of what the window allows at every
+# corner. An early unit with no such tap in reach gets a delay buffer, and a
+# late one a larger driver. The margin covers the new wires, which the
+# prediction allows for only roughly.
+set port_clock_margin_ps 10.0
+set port_clock_reach_um 50.0
+set port_clock_wire_ps_per_um 0.15
+set port_clock_distance_weight 0.05
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# The clock input of a buffer or a clock gate
+proc clock_input {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match BUF* $master_name]} {
+    return [$inst findITerm A]
+  } elseif {[string match ICG* $master_name]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+# Nets at and below a net through buffers alone
+proc clock_buffer_nets {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins below a cell's output, through buffers and clock gates
+proc clock_unit_registers {inst} {
+  set names {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[clock_register $load]} {
+        lappend names "[$load getName]/[[$iterm getMTerm] getName]"
+      } elseif {[clock_input $load] ne ""} {
+        set output [[$load findITerm [expr {[string match ICG* [[$load getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# The first net of a clock's buffered stretch: up through buffers to a clock
+# gate's output or the clock port
+proc clock_stretch_root {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    if {$up eq "NULL"} {
+      return $net
+    }
+    set net $up
+  }
+}
+
+proc pin_arrivals_ps {iterm clock} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    flow_fail "no arrival of $clock at [sta::get_full_name $pin]"
+  }
+  set found [dict create]
+  dict for {corner time} [dict get $times $clock] {
+    dict set found $corner [sta::time_sta_ui $time]
+  }
+  return $found
+}
+
+proc iterm_um {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Port registers' offsets from their clock's mean, by sourcing the clock
+# report, which finds the port registers as sign-off does. Returns a dict of
+# register pin name to clock and offsets by corner, and sets
+# ::port_clock_windows to each clock's window.
+proc port_register_offsets {report} {
+  set ::clock_report $report
+  uplevel #0 [list source [file join [file dirname $::flow_dir] scripts report_clock.tcl]]
+  set offsets [dict create]
+  set ::port_clock_windows [dict create]
+  dict for {clock pins} $::arrivals {
+    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+    dict set ::port_clock_windows $clock [expr {max($::port_window_share * $period, $::port_window_least_ps)}]
+    dict for {pin corner_times} $pins {
+      set name [sta::get_full_name $pin]
+      if {![dict exists $::port_pins $name]} {
+        continue
+      }
+      set by_corner [dict create]
+      dict for {corner time} $corner_times {
+        dict set by_corner $corner [expr {[sta::time_sta_ui $time] - [dict get $::clock_means $clock $corner]}]
+      }
+      dict set offsets $name [list $clock $by_corner]
+    }
+  }
+  return $offsets
+}
+
+set port_offsets [port_register_offsets $report_dir/7_1_eco.clock.before.txt]
+set units [dict create]
+dict for {name entry} $port_offsets {
+  lassign $entry clock by_corner
+  set limit [expr {[dict get $port_clock_windows $clock] - $port_clock_margin_ps}]
+  set worst [tcl::mathfunc::max {*}[lmap offset [dict values $by_corner] {expr {abs($offset)}}]]
+  if {$worst <= $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set driver [clock_driver [$iterm getNet]]
+  if {$driver eq "" || [clock_input [$driver getInst]] eq ""} {
+    flow_fail "port register $name is [format %.1f $worst] ps from the mean and its clock has no buffer or gate to move"
+  }
+  # A unit whose input net feeds nothing else takes its driver along, so
+  # that no buffer is left without a load.
+  set unit [$driver getInst]
+  while {1} {
+    set input_net [[clock_input $unit] getNet]
+    set loads 0
+    foreach load [$input_net getITerms] {
+      incr loads [$load isInputSignal]
+    }
+    set up [clock_driver $input_net]
+    if {$loads > 1 || $up eq "" || ![string match BUF* [[[$up getInst] getMaster] getName]]} {
+      break
+    }
+    set unit [$up getInst]
+  }
+  dict set units [$unit getName] $clock
+}
+puts "eco_extracted: [dict size $units] clock units hold port registers beyond the window less $port_clock_margin_ps ps"
+
+set taken [dict create]
+set retapped 0
+set delayed 0
+set port_upsized 0
+dict for {unit_name clock} $units {
+  set unit [$block findInst $unit_name]
+  set input [clock_input $unit]
+  set limit [expr {[dict get $port_clock_windows $clock] - $port_clock_margin_ps}]
+  # The shift that keeps every port register of the unit inside the limit,
+  # at each corner
+  set low [dict create]
+  set high [dict create]
+  set registers [clock_unit_registers $unit]
+  foreach name $registers {
+    if {![dict exists $port_offsets $name]} {
+      continue
+    }
+    dict for {corner offset} [lindex [dict get $port_offsets $name] 1] {
+      dict set low $corner [expr {max([expr {[dict exists $low $corner] ? [dict get $low $corner] : -1e9}], -$limit - $offset)}]
+      dict set high $corner [expr {min([expr {[dict exists $high $corner] ? [dict get $high $corner] : 1e9}], $limit - $offset)}]
+    }
+  }
+  set corners [dict keys $low]
+  set reference $balance_corner
+  if {$reference ni $corners} {
+    flow_fail "clock unit $unit_name has no arrival at $reference"
+  }
+  foreach corner $corners {
+    if {[dict get $low $corner] > [dict get $high $corner]} {
+      flow_fail [format "clock unit %s: its port registers spread wider than the window at %s" $unit_name $corner]
+    }
+  }
+  set wanted [expr {([dict get $low $reference] + [dict get $high $reference]) / 2.0}]
+  set input_arrival [pin_arrivals_ps $input $clock]
+  lassign [iterm_um $input] x y
+
+  # Taps: inner nets of the unit's own buffered stretch, which feed no
+  # register or macro, outside the unit's own subtree
+  set own [dict create]
+  foreach iterm [$unit getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach net [clock_buffer_nets [$iterm getNet]] {
+        dict set own [$net getName] 1
+      }
+    }
+  }
+  set best ""
+  set best_cost 1e9
+  set best_shift 0.0
+  foreach net [clock_buffer_nets [clock_stretch_root [$input getNet]]] {
+    set driver [clock_driver $net]
+    if {$driver eq "" || $net eq [$input getNet] || [dict exists $own [$net getName]] || [dict exists $taken [$net getName]]} {
+      continue
+    }
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([clock_register [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock])} {
+        set inner 0
+      }
+    }
+    if {!$inner} {
+      continue
+    }
+    lassign [iterm_um $driver] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $port_clock_reach_um} {
+      continue
+    }
+    set tap_arrival [pin_arrivals_ps $driver $clock]
+    set fits 1
+    foreach corner $corners {
+      set scale [expr {[dict get $clock_means $clock $corner] / [dict get $clock_means $clock $reference]}]
+      set shift [expr {[dict get $tap_arrival $corner] + $port_clock_wire_ps_per_um * $scale * $distance - [dict get $input_arrival $corner]}]
+      if {$shift < [dict get $low $corner] || $shift > [dict get $high $corner]} {
+        set fits 0
+      }
+      if {$corner eq $reference} {
+        set reference_shift $shift
+      }
+    }
+    set cost [expr {abs($reference_shift - $wanted) + $port_clock_distance_weight * $distance}]
+    if {$fits && $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_shift $reference_shift
+    }
+  }
+
+  set old_net [$input getNet]
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+    dict set taken [$best getName] 1
+    dict set touched_nets [$old_net getName] $old_net
+    dict set touched_nets [$best getName] $best
+    incr retapped
+    puts [format "eco_extracted: %s moves from %s to %s, %+.1f ps at %s (wanted %+.1f)" \
+      $unit_name [$old_net getName] [$best getName] $best_shift $reference $wanted]
+  } elseif {$wanted > 0} {
+    incr delayed
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_delay_buffer] "port_clock_delay_buffer_$delayed"]
+    set net [odb::dbNet_create $block "port_clock_delay_$delayed"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $old_net
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    dict set touched_nets [$old_net getName] $old_net
+    puts [format "eco_extracted: %s gets a delay buffer (wanted %+.1f ps at %s)" $unit_name $wanted $reference]
+  } else {
+    set master_name [[$unit getMaster] getName]
+    if {![dict exists $clock_upsizes $master_name]} {
+      flow_fail [format "clock unit %s is %.1f ps late, with no tap in reach and no larger size" $unit_name [expr {-$wanted}]]
+    }
+    $unit swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master_name]]
+    incr port_upsized
+    puts [format "eco_extracted: %s is sized up (wanted %+.1f ps at %s)" $unit_name $wanted $reference]
+  }
+}
+puts "eco_extracted: $retapped clock units moved to other taps, $delayed delayed, $port_upsized sized up"
+
 # New and resized cells join the moved drivers
 lassign [changed_cells $masters_before] cells nets
 foreach inst $cells {
@@ -108,7 +421,7 @@ foreach inst $cells {
 set touched_nets [dict merge $touched_nets $nets]
 puts "eco_extracted: [llength $moved] cells moved, added or resized"
 report_stage 7_1_eco
-if {[llength $moved] == 0} {
+if {[llength $moved] == 0 && [dict size $touched_nets] == 0} {
   connect_supplies
   save_stage 7_1_eco
   exit
@@ -135,5 +448,22 @@ if {$slew_violators > 0} {
 if {[dict size $slow] > 0} {
   file delete $build_dir/7_1_eco.odb
   flow_fail "[dict size $slow] clock leaf nets still over $routed_clock_slew_ps ps at SS"
+}
+
+# Port registers against the whole window
+set port_offsets [port_register_offsets $report_dir/7_1_eco.clock.txt]
+set outside 0
+dict for {name entry} $port_offsets {
+  lassign $entry clock by_corner
+  dict for {corner offset} $by_corner {
+    if {abs($offset) > [dict get $port_clock_windows $clock]} {
+      puts [format "eco_extracted: port register %s is %+.1f ps from the mean of %s at %s" $name $offset $clock $corner]
+      incr outside
+    }
+  }
+}
+if {$outside > 0} {
+  file delete $build_dir/7_1_eco.odb
+  flow_fail "$outside port register arrivals still outside sign-off's window after the repair"
 }
 report_corners 7_1_eco
