@@ -106,12 +106,15 @@ dict for {net_name slowest} $slow {
 # registers kept their arrival, and 22 of them ended up to 50.7 ps from the
 # mean at SS. Here each clock unit (a leaf buffer or a clock gate, with the
 # registers below it) whose port registers lie further from the mean than
-# the window less a margin moves to another tap of its own clock, the one
-# that brings them nearest the middle of what the window allows at every
-# corner. An early unit with no such tap in reach gets a delay buffer, and a
-# late one a larger driver. The margin covers the new wires, which the
-# prediction allows for only roughly.
+# the window less a margin is mended, the ways tried in the order given
+# below the procedures. The margin covers the new wires, which the
+# prediction allows for only roughly, and the load that each move adds to
+# the net it joins, which in a trial on the clock-tree database delayed the
+# other registers under that net by about 5 ps. A larger leaf driver is no
+# remedy for a late unit: in the same trial one made its own registers 2 ps
+# later, through the load of its input on the net above.
 set port_clock_margin_ps 10.0
+set port_clock_aim_ps 5.0
 set port_clock_reach_um 50.0
 set port_clock_wire_ps_per_um 0.15
 set port_clock_distance_weight 0.05
@@ -160,7 +163,8 @@ proc clock_buffer_nets {net} {
   return $found
 }
 
-# Register clock pins below a cell's output, through buffers and clock gates
+# Register clock pins below a cell's output, through buffers and clock gates,
+# by the timer's names
 proc clock_unit_registers {inst} {
   set names {}
   set nets {}
@@ -177,7 +181,7 @@ proc clock_unit_registers {inst} {
       }
       set load [$iterm getInst]
       if {[clock_register $load]} {
-        lappend names "[$load getName]/[[$iterm getMTerm] getName]"
+        lappend names [sta::get_full_name [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]]
       } elseif {[clock_input $load] ne ""} {
         set output [[$load findITerm [expr {[string match ICG* [[$load getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
         if {$output ne "NULL"} {
@@ -288,44 +292,60 @@ dict for {name entry} $port_offsets {
 }
 puts "eco_extracted: [dict size $units] clock units hold port registers beyond the window less $port_clock_margin_ps ps"
 
-set taken [dict create]
-set retapped 0
-set delayed 0
-set port_upsized 0
-dict for {unit_name clock} $units {
-  set unit [$block findInst $unit_name]
-  set input [clock_input $unit]
-  set limit [expr {[dict get $port_clock_windows $clock] - $port_clock_margin_ps}]
-  # The shift that keeps every port register of the unit inside the limit,
-  # at each corner
+# The shifts that keep the given registers' port offsets inside the limit,
+# as dicts of corner to the least and to the greatest shift
+proc port_shift_range {names limit} {
   set low [dict create]
   set high [dict create]
-  set registers [clock_unit_registers $unit]
-  foreach name $registers {
-    if {![dict exists $port_offsets $name]} {
+  foreach name $names {
+    if {![dict exists $::port_offsets $name]} {
       continue
     }
-    dict for {corner offset} [lindex [dict get $port_offsets $name] 1] {
-      dict set low $corner [expr {max([expr {[dict exists $low $corner] ? [dict get $low $corner] : -1e9}], -$limit - $offset)}]
-      dict set high $corner [expr {min([expr {[dict exists $high $corner] ? [dict get $high $corner] : 1e9}], $limit - $offset)}]
+    dict for {corner offset} [lindex [dict get $::port_offsets $name] 1] {
+      set least [expr {-$limit - $offset}]
+      set greatest [expr {$limit - $offset}]
+      if {![dict exists $low $corner] || $least > [dict get $low $corner]} {
+        dict set low $corner $least
+      }
+      if {![dict exists $high $corner] || $greatest < [dict get $high $corner]} {
+        dict set high $corner $greatest
+      }
     }
   }
+  return [list $low $high]
+}
+
+# Moves a unit's clock input to the tap that brings its port registers
+# nearest the aim, among inner nets of its own buffered stretch (nets that
+# feed no register or macro) outside its own subtree and within reach.
+# Returns whether it moved.
+proc port_retap {unit clock limit} {
+  set input [clock_input $unit]
+  lassign [port_shift_range [clock_unit_registers $unit] $limit] low high
   set corners [dict keys $low]
-  set reference $balance_corner
+  set reference $::balance_corner
   if {$reference ni $corners} {
-    flow_fail "clock unit $unit_name has no arrival at $reference"
+    flow_fail "clock unit [$unit getName]: none of its registers is a port register"
   }
   foreach corner $corners {
     if {[dict get $low $corner] > [dict get $high $corner]} {
-      flow_fail [format "clock unit %s: its port registers spread wider than the window at %s" $unit_name $corner]
+      puts [format "eco_extracted: %s: its port registers spread wider than the limit at %s" [$unit getName] $corner]
+      return 0
     }
   }
-  set wanted [expr {([dict get $low $reference] + [dict get $high $reference]) / 2.0}]
+  # The aim is a little inside the limit, not the middle of what it
+  # allows, so that the unit's other registers move no more than needed.
+  set low_reference [dict get $low $reference]
+  set high_reference [dict get $high $reference]
+  set middle [expr {($low_reference + $high_reference) / 2.0}]
+  if {$low_reference > 0} {
+    set wanted [expr {min($low_reference + $::port_clock_aim_ps, $middle)}]
+  } else {
+    set wanted [expr {max($high_reference - $::port_clock_aim_ps, $middle)}]
+  }
   set input_arrival [pin_arrivals_ps $input $clock]
   lassign [iterm_um $input] x y
 
-  # Taps: inner nets of the unit's own buffered stretch, which feed no
-  # register or macro, outside the unit's own subtree
   set own [dict create]
   foreach iterm [$unit getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -339,7 +359,7 @@ dict for {unit_name clock} $units {
   set best_shift 0.0
   foreach net [clock_buffer_nets [clock_stretch_root [$input getNet]]] {
     set driver [clock_driver $net]
-    if {$driver eq "" || $net eq [$input getNet] || [dict exists $own [$net getName]] || [dict exists $taken [$net getName]]} {
+    if {$driver eq "" || $net eq [$input getNet] || [dict exists $own [$net getName]] || [dict exists $::port_taps_taken [$net getName]]} {
       continue
     }
     set inner 1
@@ -353,14 +373,14 @@ dict for {unit_name clock} $units {
     }
     lassign [iterm_um $driver] tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > $port_clock_reach_um} {
+    if {$distance > $::port_clock_reach_um} {
       continue
     }
     set tap_arrival [pin_arrivals_ps $driver $clock]
     set fits 1
     foreach corner $corners {
-      set scale [expr {[dict get $clock_means $clock $corner] / [dict get $clock_means $clock $reference]}]
-      set shift [expr {[dict get $tap_arrival $corner] + $port_clock_wire_ps_per_um * $scale * $distance - [dict get $input_arrival $corner]}]
+      set scale [expr {[dict get $::clock_means $clock $corner] / [dict get $::clock_means $clock $reference]}]
+      set shift [expr {[dict get $tap_arrival $corner] + $::port_clock_wire_ps_per_um * $scale * $distance - [dict get $input_arrival $corner]}]
       if {$shift < [dict get $low $corner] || $shift > [dict get $high $corner]} {
         set fits 0
       }
@@ -368,25 +388,170 @@ dict for {unit_name clock} $units {
         set reference_shift $shift
       }
     }
-    set cost [expr {abs($reference_shift - $wanted) + $port_clock_distance_weight * $distance}]
+    set cost [expr {abs($reference_shift - $wanted) + $::port_clock_distance_weight * $distance}]
     if {$fits && $cost < $best_cost} {
       set best $net
       set best_cost $cost
       set best_shift $reference_shift
     }
   }
-
+  if {$best eq ""} {
+    return 0
+  }
   set old_net [$input getNet]
-  if {$best ne ""} {
-    $input disconnect
-    $input connect $best
-    dict set taken [$best getName] 1
-    dict set touched_nets [$old_net getName] $old_net
-    dict set touched_nets [$best getName] $best
+  $input disconnect
+  $input connect $best
+  dict set ::port_taps_taken [$best getName] 1
+  dict set ::touched_nets [$old_net getName] $old_net
+  dict set ::touched_nets [$best getName] $best
+  puts [format "eco_extracted: %s moves from %s to %s, %+.1f ps at %s (aim %+.1f)" \
+    [$unit getName] [$old_net getName] [$best getName] $best_shift $reference $wanted]
+  return 1
+}
+
+# Leaf nets, those that clock registers, each with its net, its registers'
+# count, their arrival sums by corner and their places
+proc leaf_net_table {} {
+  set table [dict create]
+  dict for {clock pins} $::arrivals {
+    dict for {pin corner_times} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set key [$net getName]
+      if {[dict exists $table $key]} {
+        lassign [dict get $table $key] net count sums points
+      } else {
+        set count 0
+        set sums [dict create]
+        set points {}
+      }
+      incr count
+      dict for {corner time} $corner_times {
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + [sta::time_sta_ui $time]}]
+      }
+      lappend points [iterm_um $iterm]
+      dict set table $key [list $net $count $sums $points]
+    }
+  }
+  return $table
+}
+
+# Moves one port register to the leaf net nearby, in its own buffered
+# stretch, whose registers' arrival brings it nearest inside the limit.
+# Returns whether it moved.
+proc port_register_move {name clock limit} {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set old_net [$iterm getNet]
+  set root [clock_stretch_root $old_net]
+  lassign [iterm_um $iterm] x y
+  set offsets [lindex [dict get $::port_offsets $name] 1]
+  set reference $::balance_corner
+  set best ""
+  set best_cost 1e9
+  dict for {key entry} $::port_leaf_nets {
+    lassign $entry net count sums points
+    if {$net eq $old_net || ([dict exists $::port_moves_onto $key] && [dict get $::port_moves_onto $key] >= $::port_clock_moves_per_net)} {
+      continue
+    }
+    set distance 1e9
+    foreach point $points {
+      lassign $point point_x point_y
+      set distance [expr {min($distance, abs($point_x - $x) + abs($point_y - $y))}]
+    }
+    if {$distance > $::port_register_reach_um} {
+      continue
+    }
+    if {![dict exists $::port_stretch_roots $key]} {
+      dict set ::port_stretch_roots $key [[clock_stretch_root $net] getName]
+    }
+    if {[dict get $::port_stretch_roots $key] ne [$root getName]} {
+      continue
+    }
+    set fits 1
+    dict for {corner offset} $offsets {
+      set scale [expr {[dict get $::clock_means $clock $corner] / [dict get $::clock_means $clock $reference]}]
+      set predicted [expr {[dict get $sums $corner] / $count + $::port_clock_wire_ps_per_um * $scale * $distance \
+        - [dict get $::clock_means $clock $corner]}]
+      if {abs($predicted) > $limit} {
+        set fits 0
+      }
+      if {$corner eq $reference} {
+        set reference_predicted $predicted
+      }
+    }
+    set cost [expr {$::port_clock_distance_weight * $distance \
+      + 10.0 * max(0.0, abs($reference_predicted) - ($limit - $::port_clock_aim_ps))}]
+    if {$fits && $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_predicted $reference_predicted
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr ::port_moves_onto [$best getName]
+  dict set ::touched_nets [$old_net getName] $old_net
+  dict set ::touched_nets [$best getName] $best
+  puts [format "eco_extracted: %s moves from %s to %s, %+.1f ps from the mean at %s (was %+.1f)" \
+    $name [$old_net getName] [$best getName] $best_predicted $reference [dict get $offsets $reference]]
+  return 1
+}
+
+# Each unit moves whole to a tap if it can, or else with the clock gate
+# above it, or else its stray port registers move one by one to nearby leaf
+# nets; an early unit that none of these mends gets a delay buffer.
+set port_register_reach_um 15.0
+set port_clock_moves_per_net 2
+set port_taps_taken [dict create]
+set port_moves_onto [dict create]
+set port_stretch_roots [dict create]
+set port_leaf_nets [leaf_net_table]
+set retapped 0
+set registers_moved 0
+set delayed 0
+set unmended 0
+dict for {unit_name clock} $units {
+  set unit [$block findInst $unit_name]
+  set limit [expr {[dict get $port_clock_windows $clock] - $port_clock_margin_ps}]
+  if {[port_retap $unit $clock $limit]} {
     incr retapped
-    puts [format "eco_extracted: %s moves from %s to %s, %+.1f ps at %s (wanted %+.1f)" \
-      $unit_name [$old_net getName] [$best getName] $best_shift $reference $wanted]
-  } elseif {$wanted > 0} {
+    continue
+  }
+  set root_driver [clock_driver [clock_stretch_root [[clock_input $unit] getNet]]]
+  if {$root_driver ne "" && [string match ICG* [[[$root_driver getInst] getMaster] getName]] \
+      && [port_retap [$root_driver getInst] $clock $limit]} {
+    incr retapped
+    continue
+  }
+  set strays {}
+  foreach name [clock_unit_registers $unit] {
+    if {[dict exists $port_offsets $name]} {
+      set worst [tcl::mathfunc::max {*}[lmap offset [dict values [lindex [dict get $port_offsets $name] 1]] {expr {abs($offset)}}]]
+      if {$worst > $limit} {
+        lappend strays $name
+      }
+    }
+  }
+  set left {}
+  foreach name $strays {
+    if {[port_register_move $name $clock $limit]} {
+      incr registers_moved
+    } else {
+      lappend left $name
+    }
+  }
+  if {[llength $left] == 0} {
+    continue
+  }
+  lassign [port_shift_range $left $limit] low high
+  if {[dict get $low $balance_corner] > 0 && [llength $left] == [llength $strays]} {
+    set input [clock_input $unit]
+    set old_net [$input getNet]
+    lassign [iterm_um $input] x y
     incr delayed
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_delay_buffer] "port_clock_delay_buffer_$delayed"]
     set net [odb::dbNet_create $block "port_clock_delay_$delayed"]
@@ -398,18 +563,16 @@ dict for {unit_name clock} $units {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     dict set touched_nets [$old_net getName] $old_net
-    puts [format "eco_extracted: %s gets a delay buffer (wanted %+.1f ps at %s)" $unit_name $wanted $reference]
-  } else {
-    set master_name [[$unit getMaster] getName]
-    if {![dict exists $clock_upsizes $master_name]} {
-      flow_fail [format "clock unit %s is %.1f ps late, with no tap in reach and no larger size" $unit_name [expr {-$wanted}]]
-    }
-    $unit swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master_name]]
-    incr port_upsized
-    puts [format "eco_extracted: %s is sized up (wanted %+.1f ps at %s)" $unit_name $wanted $reference]
+    puts [format "eco_extracted: %s gets a delay buffer" $unit_name]
+    continue
   }
+  foreach name $left {
+    puts [format "eco_extracted: port register %s stays, %s" $name [lindex [dict get $port_offsets $name] 1]]
+  }
+  incr unmended [llength $left]
 }
-puts "eco_extracted: $retapped clock units moved to other taps, $delayed delayed, $port_upsized sized up"
+puts "eco_extracted: $retapped clock units moved to other taps, $registers_moved port registers to other leaf nets,\
+  $delayed units delayed, $unmended port registers left beyond the limit"
 
 # New and resized cells join the moved drivers
 lassign [changed_cells $masters_before] cells nets
