@@ -115,6 +115,11 @@ dict for {net_name slowest} $slow {
 # later, through the load of its input on the net above.
 set port_clock_margin_ps 10.0
 set port_clock_aim_ps 5.0
+# A tap's shift may differ from the aim by this much at SS. Without it a
+# trial on run 11's routed extraction moved units by 42 and 62 ps where 7
+# and 14 were wanted, which would shift their other registers as far. At
+# 8 ps it left a front-end slice's gate, 9.6 ps from its aim, where it was.
+set port_clock_shift_tolerance_ps 12.0
 set port_clock_reach_um 50.0
 set port_clock_wire_ps_per_um 0.15
 set port_clock_distance_weight 0.05
@@ -357,9 +362,11 @@ proc port_retap {unit clock limit} {
   set best ""
   set best_cost 1e9
   set best_shift 0.0
+  set nearest_miss 1e9
+  set nearest "none in reach"
   foreach net [clock_buffer_nets [clock_stretch_root [$input getNet]]] {
     set driver [clock_driver $net]
-    if {$driver eq "" || $net eq [$input getNet] || [dict exists $own [$net getName]] || [dict exists $::port_taps_taken [$net getName]]} {
+    if {$driver eq "" || $net eq [$input getNet] || [dict exists $own [$net getName]] || ([dict exists $::port_taps_taken [$net getName]] && [dict get $::port_taps_taken [$net getName]] >= $::port_clock_moves_per_net)} {
       continue
     }
     set inner 1
@@ -389,19 +396,24 @@ proc port_retap {unit clock limit} {
       }
     }
     set cost [expr {abs($reference_shift - $wanted) + $::port_clock_distance_weight * $distance}]
-    if {$fits && $cost < $best_cost} {
+    if {abs($reference_shift - $wanted) < $nearest_miss} {
+      set nearest_miss [expr {abs($reference_shift - $wanted)}]
+      set nearest [format "%s, %+.1f ps at %.1f um%s" [$net getName] $reference_shift $distance [expr {$fits ? "" : ", outside the limit at a corner"}]]
+    }
+    if {$fits && abs($reference_shift - $wanted) <= $::port_clock_shift_tolerance_ps && $cost < $best_cost} {
       set best $net
       set best_cost $cost
       set best_shift $reference_shift
     }
   }
   if {$best eq ""} {
+    puts [format "eco_extracted: %s stays, aim %+.1f ps at %s, nearest tap %s" [$unit getName] $wanted $reference $nearest]
     return 0
   }
   set old_net [$input getNet]
   $input disconnect
   $input connect $best
-  dict set ::port_taps_taken [$best getName] 1
+  dict incr ::port_taps_taken [$best getName]
   dict set ::touched_nets [$old_net getName] $old_net
   dict set ::touched_nets [$best getName] $best
   puts [format "eco_extracted: %s moves from %s to %s, %+.1f ps at %s (aim %+.1f)" \
@@ -514,16 +526,39 @@ set retapped 0
 set registers_moved 0
 set delayed 0
 set unmended 0
+# Units below one clock gate go together: the gate moves if it can, and
+# only otherwise its units one by one. On run 11's routed extraction a whole
+# gated group of a front-end slice lay 42 to 48 ps late, and moving its
+# units one at a time moved the gate once for each of them.
+set groups [dict create]
+dict for {unit_name clock} $units {
+  set root_driver [clock_driver [clock_stretch_root [[clock_input [$block findInst $unit_name]] getNet]]]
+  if {$root_driver ne "" && [string match ICG* [[[$root_driver getInst] getMaster] getName]]} {
+    dict lappend groups [[$root_driver getInst] getName] $unit_name
+  } else {
+    dict lappend groups $unit_name $unit_name
+  }
+}
+set mended_groups [dict create]
 dict for {unit_name clock} $units {
   set unit [$block findInst $unit_name]
   set limit [expr {[dict get $port_clock_windows $clock] - $port_clock_margin_ps}]
-  if {[port_retap $unit $clock $limit]} {
-    incr retapped
-    continue
+  set gate ""
+  dict for {group_name members} $groups {
+    if {$unit_name in $members && $group_name ne $unit_name} {
+      set gate $group_name
+    }
   }
-  set root_driver [clock_driver [clock_stretch_root [[clock_input $unit] getNet]]]
-  if {$root_driver ne "" && [string match ICG* [[[$root_driver getInst] getMaster] getName]] \
-      && [port_retap [$root_driver getInst] $clock $limit]} {
+  if {$gate ne ""} {
+    if {![dict exists $mended_groups $gate]} {
+      dict set mended_groups $gate [port_retap [$block findInst $gate] $clock $limit]
+      incr retapped [dict get $mended_groups $gate]
+    }
+    if {[dict get $mended_groups $gate]} {
+      continue
+    }
+  }
+  if {[port_retap $unit $clock $limit]} {
     incr retapped
     continue
   }
@@ -573,6 +608,43 @@ dict for {unit_name clock} $units {
 }
 puts "eco_extracted: $retapped clock units moved to other taps, $registers_moved port registers to other leaf nets,\
   $delayed units delayed, $unmended port registers left beyond the limit"
+
+# Clock buffers that the moves left without a load go, and the buffers
+# above them that are left so in turn
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach net_name [dict keys $touched_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set driver [clock_driver $net]
+    if {$loads > 0 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set up [[$buffer findITerm A] getNet]
+    puts "eco_extracted: [$buffer getName] is left without a load and goes"
+    odb::dbInst_destroy $buffer
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    dict unset touched_nets $net_name
+    if {$up ne "NULL"} {
+      dict set touched_nets [$up getName] $up
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "eco_extracted: $removed clock buffers without a load removed"
 
 # New and resized cells join the moved drivers
 lassign [changed_cells $masters_before] cells nets
