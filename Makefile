@@ -115,7 +115,7 @@ $(BUILD)/7_1_eco.odb: $(BUILD)/7_1_eco.inputs
 # Hold on the extraction of the repaired database, to the floor
 eco-hold: $(BUILD)/7_2_eco.odb
 $(BUILD)/7_2_eco.inputs: FORCE $(BUILD)/7_1_eco.odb
-	$(call input_hashes,$(BUILD)/7_1_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_hold.tcl $(ECO_ROUTE) $(SDC_FILES),)
+	$(call input_hashes,$(BUILD)/7_1_eco.odb $(FLOW_COMMON) flow/$(BLOCK)/eco_hold.tcl flow/$(BLOCK)/eco_hold_floor.tcl $(ECO_ROUTE) $(SDC_FILES),)
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_2_eco.inputs
 	$(OPENROAD) -log $(LOGS)/7_2_eco.log flow/$(BLOCK)/eco_hold.tcl > /dev/null
 

@@ -86,6 +86,10 @@ route_changes $nets 7_2_eco
 read_extraction $build_dir/7_2_eco.odb 7_2_eco.after
 set late [report_corners 7_2_eco -1000 $eco_hold_floor_ps]
 if {[llength $late] > 0} {
-  file delete $build_dir/7_2_eco.odb
-  flow_fail "hold is still under $eco_hold_floor_ps ps at $late after the repair"
+  puts "eco_hold: hold is under $eco_hold_floor_ps ps at $late after the repair; a second round follows"
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+      -log $build_dir/logs/7_2_eco.floor.log $block_dir/eco_hold_floor.tcl >@ stdout 2>@ stderr} message]} {
+    file delete $build_dir/7_2_eco.odb
+    flow_fail "hold stage, second round: $message"
+  }
 }
