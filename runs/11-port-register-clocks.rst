@@ -93,6 +93,104 @@ stage repaired.
 Run 11
 ------
 
-RUN_TABLE
+A fresh clone of 00e0ca9 with an empty ``build/``, ``make
+build/tsa/final.gds NUM_THREADS=12``. The commits of this record were pulled
+into the clone during the run, each before the first stage that reads the
+files it changed: 582c804 and f21d46f during global placement (make was
+started again, and global placement ran from its start at f21d46f), 55ad6b0
+and d5f9c46 during routing. The hold stage stopped at d5f9c46 (below);
+12c5ed4 was pulled and ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=8`` ran the
+hold stage again, the final stage, the own checks and the sign-off run. It
+found every stage before the hold stage up to date, so every database was
+made from the files of 12c5ed4.
 
-SIGNOFF_SECTION
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Run 10
+     - Run 11
+   * - Synthesis
+     - cells, flops
+     - 122,451, 9,895
+     - same
+   * - Placement
+     - cells, utilization
+     - 120,781, 48.7%
+     - same
+   * - Clock tree
+     - SS setup, hold; FF hold (ps); worst port register at SS
+     - +15.2, -30.7; -30.5; 41.0
+     - same
+   * - Global route
+     - SS setup; FF hold (ps); overflow
+     - +5.6; +1.8; 0
+     - same
+   * - Detailed route
+     - violations; cells
+     - 0
+     - 0; 127,861
+   * - ECO (7_eco)
+     - clock drivers sized up; cells changed; nets routed
+     - 1,134; 2,256
+     - 1; 1,134; 2,256, at the first attempt
+   * - Post-ECO repair (7_1_eco)
+     - port registers over the window at SS, before and after; moves
+     - not in the stage
+     - 13 (worst 50.6 ps), then 0 (worst 35.6 ps); 3 clock gates, 4 nets
+   * - Post-ECO repair (7_1_eco)
+     - SS setup, hold; FF hold (ps)
+     - not kept
+     - +43.4, +7.5; -6.9
+   * - Hold (7_2_eco)
+     - cells; FF hold after (ps)
+     - 38 + 55 hops; +9.4
+     - 141 + 108 hops, 496 nets; +5.7, under the floor of 6
+   * - Hold, second round
+     - cells; SS setup, hold; FF hold (ps)
+     - not in the stage
+     - 1 hop; +44.4, +10.2; +8.9
+   * - Final
+     - SS setup, hold; FF hold (ps)
+     - +43.0, +11.4; +9.7
+     - +43.9, +10.7; +8.9
+
+The hold stage's first run at d5f9c46 routed its 249 cells clean, and the
+extraction after the route read one scan hop at +5.7 ps at FF, against the
+stage's floor of 6 ps:
+
+.. code-block:: text
+
+   Startpoint: u_front_end.g_slice[3].g_lane[4].g_unit[1].product_real[1]_reg
+   Endpoint: u_front_end.g_slice[3].g_lane[3].g_gated.in_data[4]_reg   (SI, behind repair buffer hold18950)
+   Corner: FF   ...   5.7   slack (MET)
+
+Both ends lie under slice 3's clock gates, which the post-ECO repair had moved
+(the product gate 8.0 ps earlier, the input gate 21.0 ps earlier). So the
+stage now runs a second round on its routed database (12c5ed4). In run 11
+that round buffered one endpoint (``eco_hold_floor_hop_1_19061``, a BUFx2) and
+routed its nets clean. The round's own log is lost: its extraction writes a
+log of the same name (``7_2_eco.floor.log``) over it, so the round's edits are
+known from the database alone.
+
+The final database holds 129,244 standard cells (9,895 flops, 17,350 um2,
+50.3% of the core), 16 macros and 8,327 taps. Its clock report:
+
+.. code-block:: text
+
+   clk SS registers 9822 mean_ps 378.9 min_ps 324.3 max_ps 415.5 skew_ps 91.3
+     port registers 1110 window_ps 47.6 worst_offset_ps 35.6 over 0 (u_front_end.g_slice[4].g_lane[7].g_gated.in_data[2]_reg/CLK)
+   clk FF registers 9822 mean_ps 229.1 min_ps 198.1 max_ps 255.5 skew_ps 57.4
+     port registers 1110 window_ps 47.6 worst_offset_ps 26.5 over 0 (u_peak.test_bound[8]_reg/CLK)
+   reg_clk SS registers 73 mean_ps 68.0 min_ps 66.6 max_ps 69.2 skew_ps 2.7
+   reg_clk FF registers 73 mean_ps 39.9 min_ps 38.9 max_ps 40.8 skew_ps 1.9
+
+The routed picture is ``runs/11-routed.png`` (``flow/image.py`` on the final
+DEF).
+
+Sign-off
+--------
+
+``make signoff`` was running its own checks and the release run had started
+beside it when this record was written; neither had ended.

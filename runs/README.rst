@@ -128,6 +128,16 @@ FF. Area is standard cells without taps, fill or macros.
      - not run
      - 129,106, 17,340 um2
      - `10-peak-and-pins.rst`
+   * - 11
+     - 12c5ed4
+     - GDS; sign-off running
+     - +43.9
+     - 0
+     - +8.9
+     - 0
+     - not yet judged
+     - 129,244, 17,350 um2
+     - `11-port-register-clocks.rst`
 
 Run 02a also gave the static IR drop at placement, 8.37% (VDD) and 8.55%
 (VSS), and run 02b 4.24% and 4.48%, both against a limit of 3%.
@@ -145,7 +155,7 @@ Studies on run 05's database, of routing the ECO's changes alone and of the
 stock-rule DRC markers, are in ``06-eco-and-drc-studies.rst``.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
-by ``signoff run signoff/tsa.toml --record`` (run 09). Release 1.0.1 is
+by ``signoff run signoff/tsa.toml --record`` (run 09; run 11 had not ended when this was written). Release 1.0.1 is
 commit bc3fb7b, judged by run 09's release run. Release 1.0 was commit
 a55f32d, judged by run 08's release run; a later rebuild of it stopped in the
 post-ECO repair stage (``09-release-1.0.1.rst``).

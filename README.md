@@ -10,22 +10,25 @@ M7 at 1.05 GHz. The method is differential phase correlation (*Differential
 Phase Frame Synchronization for Coherent Transponders*, IEEE Photonics
 Technology Letters, 2013).
 
-![Routed tsa](runs/10-routed.png)
+![Routed tsa](runs/11-routed.png)
 
-The picture is the routed block of run 10 (flops coloured by unit: front end
+The picture is the routed block of run 11 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: the present commit is not signed off.** Since release 1.0.1 the
+**Status: the present commit is not yet signed off.** Since release 1.0.1 the
 `PEAK` register loads only at the decision that the lock control acts on
 (fa6336a), the north and south pins stand clear of every M5 strap, which the
-grid stage checks (20a5eb3, 54c32c9), and the hold stage buffers the scan hops
-that `repair_timing` leaves short (e53cc8a). Run 10 laid this out from a fresh
-clone to GDS with setup +43.0 ps at SS and hold +9.7 ps at FF, but 22 port
-registers sit up to 50.7 ps from the mean clock arrival at SS, outside the
-47.6 ps window, and its sign-off and release runs were not made
-(`runs/10-peak-and-pins.rst`). The figures in the table below are still run
-09's unless a row names run 10.
+grid stage checks (20a5eb3, 54c32c9), the hold stage buffers the scan hops that
+`repair_timing` leaves short (e53cc8a) and runs a second round for any endpoint
+still under its floor after the route (12c5ed4), and the post-ECO repair stage
+brings port registers that stray from the mean clock arrival back inside
+sign-off's window (f21d46f, 55ad6b0, d5f9c46). Run 11 is `make signoff` of this
+layout from a fresh clone (`runs/11-port-register-clocks.rst`). It reached GDS
+with setup +43.9 ps at SS, hold +8.9 ps at FF and every port register within
+35.6 ps of the mean clock arrival (window 47.6 ps), by the flow's reports. Its
+sign-off run and the release run had not ended when this status was written, so
+the figures in the table below are still run 09's unless a row names run 11.
 
 **Release 1.0.1, signed off with the RTL before fa6336a.** Run 09 was `make signoff` from a fresh
 clone with an empty `build/` and no open rows (cloned at 91e27fe and
@@ -60,8 +63,8 @@ another run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +54.1 ps at SS; hold +14.4 ps at SS and +6.2 ps at FF | 09 |
-| Clock, present commit | as above | setup +43.0 ps at SS; hold +11.4 ps at SS and +9.7 ps at FF (flow's report, not sign-off) | 10 |
-| Clock tree, present commit | port registers near the mean | 22 of 1,110 port registers outside the 47.6 ps window at SS, worst 50.7 ps (flow's report) | 10 |
+| Clock, present commit | as above | setup +43.9 ps at SS; hold +10.7 ps at SS and +8.9 ps at FF (flow's report, not sign-off) | 11 |
+| Clock tree, present commit | port registers near the mean | within 35.6 ps of the mean at SS, 26.5 ps at FF (window 47.6; flow's report) | 11 |
 | Placed standard cells | about 50,000 | 129,699 at P = 12, 17,433 um2 | 09 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
 | Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 09 |
@@ -139,15 +142,19 @@ derived from it at build time by `scripts/derive_stack.py`.
 
 ## Open items
 
-Open for the present commit (run 10, `runs/10-peak-and-pins.rst`):
+Open for the present commit (run 11, `runs/11-port-register-clocks.rst`):
 
-- The sign-off run and the release run of the layout with the `PEAK` repair
-  and the moved pins were not made, so `runs/signoff.csv` still holds run 09.
-- 22 port registers lie outside the 47.6 ps window around the mean clock
-  arrival at SS on run 10's final database (worst 50.7 ps; 41.0 ps at its
-  clock-tree stage, 46.7 ps in run 09). It has not been mended.
-- The hold stage's hop buffers (55 in run 10) sit in front of some front-end
-  input registers, and their effect on the input budgets was not checked.
+- The sign-off run and the release run of run 11 had not ended when this
+  list was written, so `runs/signoff.csv` still holds run 09.
+- The hold stage's second round writes its log under the name that its
+  extraction then writes over (`7_2_eco.floor.log`), so in run 11 the
+  round's edits (one hop buffer) are known from the database alone.
+- The post-ECO repair stage's clock procedures repeat the tree walks of the
+  clock-tree stage (`flow/cts.tcl`) instead of sharing one file; sharing
+  them would have changed the clock-tree stage's inputs and rerun it.
+- The hold stage's hop buffers (108 in run 11, and one in its second round)
+  sit in front of scan inputs and of some front-end and SRAM data inputs;
+  sign-off's timing judges the paths through them.
 
 Closed: the `PEAK` register's loads (testbench sweeps of a read across a
 search decision and of a disable across a verify decision, which fail on the
@@ -195,8 +202,9 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
   stops on scan-enable pins that sign-off never times (RSZ-0064), leaving
   -9.4 ps at FF for the route stage to mend (runs 06 and 08). Held at 0, the
   same repair reached +5.0 ps on run 06's database. The flow was not changed.
-- Hold at FF is met by +6.2 ps (run 09). The hold stage repairs to 10 ps
-  and fails under 6 ps, which leaves room for the few picoseconds by which
+- Hold at FF is met by +6.2 ps (run 09). The hold stage repairs to 10 ps,
+  buffers in a second round any endpoint still under 6 ps after its route,
+  and fails if one is left, which leaves room for the few picoseconds by which
   the chip's flat timing reads worse than the block alone. The chip's flat
   timing of the block's netlist and SPEF must still check hold with its own
   clock arrival at the pins.
