@@ -195,7 +195,7 @@ from the ``clk`` pin (*Interface of tsa*, section "Port timing"). The chip's
 budgets for the symbol bus and the message must allow for the block's clock
 insertion delay, which the timing models include. The chip's clock tree
 should deliver ``clk`` and ``reg_clk`` to the pins with the insertion below
-taken into account (run 09, final database with its own extraction):
+taken into account (run 11, final database with its own extraction):
 
 .. list-table::
    :header-rows: 1
@@ -207,24 +207,24 @@ taken into account (run 09, final database with its own extraction):
      - Port registers from the mean
    * - ``clk``
      - SS
-     - 374.3 ps
-     - 89.4 ps
-     - within 46.7 ps (1,108 registers)
+     - 378.9 ps
+     - 91.3 ps
+     - within 35.6 ps (1,110 registers)
    * - ``clk``
      - FF
-     - 226.7 ps
-     - 59.9 ps
-     - within 29.2 ps
+     - 229.1 ps
+     - 57.4 ps
+     - within 26.5 ps
    * - ``reg_clk``
      - SS
-     - 67.2 ps
-     - 3.2 ps
-     - within 1.6 ps (68 registers)
+     - 68.0 ps
+     - 2.7 ps
+     - within 1.5 ps (68 registers)
    * - ``reg_clk``
      - FF
-     - 39.3 ps
-     - 2.5 ps
-     - within 1.4 ps
+     - 39.9 ps
+     - 1.9 ps
+     - within 1.0 ps
 
 Equalizer message
 -----------------
@@ -385,8 +385,8 @@ Open integration items
   netlist, ``tsa.shift.sdc`` and the SPEF.
 - The models' clock-tree arcs carry no OCV. OpenSTA uses them only when the
   top's clock is ideal.
-- Hold inside the block is met by +6.2 ps at FF (run 09), repaired to
-  10 ps and held to at least 6 ps by the flow. The chip's clock tree and flat
+- Hold inside the block is met by +8.9 ps (run 11's release run), repaired
+  to 10 ps and held to at least 6 ps by the flow. The chip's clock tree and flat
   timing can shift the block's clock arrivals, so hold on the block's own
   paths must be checked again in the chip's flat timing with the netlist and
   SPEF, not taken from the models alone.

@@ -192,5 +192,26 @@ DEF).
 Sign-off
 --------
 
-``make signoff`` was running its own checks and the release run had started
-beside it when this record was written; neither had ended.
+``make signoff NUM_THREADS=12 SIGNOFF_JOBS=8`` ran the own checks, which all
+passed: capture latency (4 edges), four-state reset, the flush of all 16
+chains, the floorplan and pin check (115 of 115) and the SLVT share (0.02%) on
+the final database, the GDS layers, the clock report, the timing-model check
+(2,290 figures of 1,161 ports at SS and at FF, none failed) and the LEF check
+(15 of 15). The release run, ``signoff run signoff/tsa.toml -j 6 --release
+--out build/signoff/release``, judged the same build beside it once the final
+stage had written the GDS:
+
+.. code-block:: text
+
+   release run: SIGNOFF PASS tsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: setup_slack_ns=0.043818 hold_slack_ns=0.008946 port_skew_ns=0.0356 clock_skew_ns=0.0913
+            clock_slew_ps=45.9 ir_drop_pct=2.39 power_mw=144.48 cell_area_um2=17350 wire_length_um=6.5162e+05
+
+It took 106 minutes on the loaded machine. The record run ended beside it:
+
+.. code-block:: text
+
+   record run:  SIGNOFF PASS tsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv``. The whole ``make signoff`` ran from 23:19 to
+03:00, the hold stage's rerun and its second round included.

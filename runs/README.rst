@@ -130,12 +130,12 @@ FF. Area is standard cells without taps, fill or macros.
      - `10-peak-and-pins.rst`
    * - 11
      - 12c5ed4
-     - GDS; sign-off running
+     - SIGNOFF PASS (record and release)
      - +43.9
      - 0
      - +8.9
      - 0
-     - not yet judged
+     - 0 judged markers
      - 129,244, 17,350 um2
      - `11-port-register-clocks.rst`
 
@@ -155,7 +155,7 @@ Studies on run 05's database, of routing the ECO's changes alone and of the
 stock-rule DRC markers, are in ``06-eco-and-drc-studies.rst``.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written
-by ``signoff run signoff/tsa.toml --record`` (run 09; run 11 had not ended when this was written). Release 1.0.1 is
+by ``signoff run signoff/tsa.toml --record`` (run 11). Run 11's record and release runs ended in SIGNOFF PASS. Release 1.0.1 is
 commit bc3fb7b, judged by run 09's release run. Release 1.0 was commit
 a55f32d, judged by run 08's release run; a later rebuild of it stopped in the
 post-ECO repair stage (``09-release-1.0.1.rst``).

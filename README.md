@@ -16,7 +16,7 @@ The picture is the routed block of run 11 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: the present commit is not yet signed off.** Since release 1.0.1 the
+**Status: signed off at commit 12c5ed4 (run 11).** Since release 1.0.1 the
 `PEAK` register loads only at the decision that the lock control acts on
 (fa6336a), the north and south pins stand clear of every M5 strap, which the
 grid stage checks (20a5eb3, 54c32c9), the hold stage buffers the scan hops that
@@ -24,11 +24,13 @@ grid stage checks (20a5eb3, 54c32c9), the hold stage buffers the scan hops that
 still under its floor after the route (12c5ed4), and the post-ECO repair stage
 brings port registers that stray from the mean clock arrival back inside
 sign-off's window (f21d46f, 55ad6b0, d5f9c46). Run 11 is `make signoff` of this
-layout from a fresh clone (`runs/11-port-register-clocks.rst`). It reached GDS
-with setup +43.9 ps at SS, hold +8.9 ps at FF and every port register within
-35.6 ps of the mean clock arrival (window 47.6 ps), by the flow's reports. Its
-sign-off run and the release run had not ended when this status was written, so
-the figures in the table below are still run 09's unless a row names run 11.
+layout from a fresh clone (`runs/11-port-register-clocks.rst`). Every own check
+passed, and the release run, `signoff run signoff/tsa.toml --release`, judged
+the same build and ended in SIGNOFF PASS with nothing open (29 passed): setup
++43.8 ps at SS, hold +8.9 ps, port registers within 35.6 ps of the mean (window
+47.6 ps), IR drop 2.39%, 144.5 mW. The record run (`signoff run --record`) of
+the same build ended in SIGNOFF PASS (28 passed) and wrote `runs/signoff.csv`.
+Other figures in the table below are run 09's unless a row names run 11.
 
 **Release 1.0.1, signed off with the RTL before fa6336a.** Run 09 was `make signoff` from a fresh
 clone with an empty `build/` and no open rows (cloned at 91e27fe and
@@ -63,8 +65,8 @@ another run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +54.1 ps at SS; hold +14.4 ps at SS and +6.2 ps at FF | 09 |
-| Clock, present commit | as above | setup +43.9 ps at SS; hold +10.7 ps at SS and +8.9 ps at FF (flow's report, not sign-off) | 11 |
-| Clock tree, present commit | port registers near the mean | within 35.6 ps of the mean at SS, 26.5 ps at FF (window 47.6; flow's report) | 11 |
+| Clock, present commit | as above | setup +43.8 ps at SS, hold +8.9 ps (release run); flow's report +43.9 ps, hold +10.7 ps at SS and +8.9 ps at FF | 11 |
+| Clock tree, present commit | port registers near the mean | within 35.6 ps of the mean (release run; window 47.6), skew 91.3 ps, slew 45.9 ps | 11 |
 | Placed standard cells | about 50,000 | 129,699 at P = 12, 17,433 um2 | 09 |
 | Offsets in parallel (P) | 12 to 24 | 12 | 01 |
 | Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 09 |
@@ -144,8 +146,6 @@ derived from it at build time by `scripts/derive_stack.py`.
 
 Open for the present commit (run 11, `runs/11-port-register-clocks.rst`):
 
-- The sign-off run and the release run of run 11 had not ended when this
-  list was written, so `runs/signoff.csv` still holds run 09.
 - The hold stage's second round writes its log under the name that its
   extraction then writes over (`7_2_eco.floor.log`), so in run 11 the
   round's edits (one hop buffer) are known from the database alone.
