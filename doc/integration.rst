@@ -10,12 +10,11 @@ is one flat hard macro in ASAP7 on metal M1 to M7, with sixteen
 ``fakeram7_256x32`` macros inside. Its function is defined in *Honeyeater-TSA
 specification*, and its ports, registers and port timing in *Interface of tsa*.
 
-The block is signed off and released as 1.0.1. Run 09, a whole ``make
-signoff`` from a fresh clone, ended in SIGNOFF PASS with every own check
-passing, and the release run on the same build ended in SIGNOFF PASS with
-nothing open. Release 1.0.1 has release 1.0's RTL, with ECO routes and a hold
-margin that make the rebuild from its commit pass. The figures below are run
-09's unless they name another run.
+The block is the layout of commit 12c5ed4, signed off by run 11. That run's
+``make signoff``, from a fresh clone, passed every own check and ended in
+SIGNOFF PASS, and the release run on the same build ended in SIGNOFF PASS with
+nothing open. The block carries no release number and is named by its commit.
+The figures below are run 11's.
 
 Outline and layers
 ------------------
@@ -24,7 +23,7 @@ The outline is a rectangle with a width to height ratio of 1:1.5, sized at the
 floorplan for 48% starting utilization, and it is frozen with the RTL. The die
 is 177.606 x 266.490 um (47,330 um2) and the core is inset by 0.864 um in x and
 2.160 um in y. The flow takes both from its settings, so they no longer follow
-the netlist. Run 04, on the RTL before the freeze, had a die 0.108 um wider.
+the netlist.
 All coordinates in these notes are in um from the lower-left corner of the die,
 which is the block's origin, for the block placed unrotated.
 
@@ -41,8 +40,8 @@ Pins
 Signal pins touch the die edge. Pins on the west and east edges are on M4
 (0.240 x 0.024 um) and pins on the north and south edges on M5
 (0.024 x 0.240 um). The positions below are pin centres in the power-grid stage
-database (``build/tsa/3_pdn.odb``) of run 10, on the frozen outline, and run
-10's abstract matches them (``make lef-check``).
+database (``build/tsa/3_pdn.odb``) of run 11, on the frozen outline, and run
+11's abstract matches them (``make lef-check``).
 
 .. list-table::
    :header-rows: 1
@@ -150,24 +149,25 @@ that the chip can size its bumps and grid for them.
 .. list-table::
    :header-rows: 1
 
-   * - Window (run 09, TT)
+   * - Window (run 11, TT)
      - Power
      - Worst drop, VDD
      - Worst drop, VSS
      - Largest feed current
    * - capture (back-to-back captures while locked)
-     - 158.0 mW
-     - 2.52%
-     - 2.58%
-     - VDD 22.5 mA at (51.296, 220.752); VSS 23.8 mA at (76.296, 45.752)
+     - 157.0 mW
+     - 2.49%
+     - 2.56%
+     - VDD 22.4 mA at (51.296, 220.752), VSS 23.3 mA at (76.296, 45.752)
    * - search
-     - 153.0 mW
-     - 2.17%
-     - 2.02%
-     - VDD 17.0 mA at (51.296, 220.752); VSS 20.6 mA at (76.296, 45.752)
+     - 152.0 mW
+     - 2.23%
+     - 2.00%
+     - VDD 17.2 mA at (51.296, 220.752), VSS 20.6 mA at (76.296, 45.752)
 
 These figures include 3 mW on each macro on top of the macro's Liberty power.
-Sign-off's own analysis of the capture window gave 144.6 mW, 2.38% and 2.40%.
+Sign-off's own analysis of the capture window in run 11 gave 144.5 mW, with a
+worst drop of 2.37% on VDD and 2.39% on VSS.
 
 Clocks and resets
 -----------------
@@ -294,8 +294,8 @@ pattern generator must take each chain's length and polarity from the stitched
 netlist. The placement stage writes the order of every chain to
 ``build/tsa/reports/scan_chains.txt`` (position 0 next to ``scan_in``), and
 ``tests/chain_flush/run.sh`` shifts a stream through every chain of the final
-netlist. In run 09 the chains hold 654 or 655 flops on ``clk`` and 73 on
-``reg_clk``, 9,895 in all.
+netlist. In run 11 chains 5, 10 and 14 hold 654 flops, the other chains on
+``clk`` hold 655, and chain 15 holds 73 on ``reg_clk``, 9,895 in all.
 
 SRAM model
 ----------
@@ -311,9 +311,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/tsa/views/``, and rebuilds whatever they need. The views of release
-1.0.1 come from run 09's final database, and pass ``make model-check``
-(largest difference 0.0 ps at SS and FF) and ``make lef-check``.
+``build/tsa/views/``, and rebuilds whatever they need. The views of the
+present block come from run 11's final database. They pass ``make
+model-check`` (2,290 figures at SS and at FF, none failed, largest difference
+0.0 ps) and ``make lef-check`` (15 of 15).
 
 .. list-table::
    :header-rows: 1

@@ -16,75 +16,49 @@ The picture is the routed block of run 11 (flops coloured by unit: front end
 orange, capture teal, window green, lanes blue, peak and lock red, registers
 brown; macros dark; M7 straps purple, over 58% of the area).
 
-**Status: signed off at commit 12c5ed4 (run 11).** Since release 1.0.1 the
-`PEAK` register loads only at the decision that the lock control acts on
-(fa6336a), the north and south pins stand clear of every M5 strap, which the
-grid stage checks (20a5eb3, 54c32c9), the hold stage buffers the scan hops that
-`repair_timing` leaves short (e53cc8a) and runs a second round for any endpoint
-still under its floor after the route (12c5ed4), and the post-ECO repair stage
-brings port registers that stray from the mean clock arrival back inside
-sign-off's window (f21d46f, 55ad6b0, d5f9c46). Run 11 is `make signoff` of this
-layout from a fresh clone (`runs/11-port-register-clocks.rst`). Every own check
-passed, and the release run, `signoff run signoff/tsa.toml --release`, judged
-the same build and ended in SIGNOFF PASS with nothing open (29 passed): setup
-+43.8 ps at SS, hold +8.9 ps, port registers within 35.6 ps of the mean (window
-47.6 ps), IR drop 2.39%, 144.5 mW. The record run (`signoff run --record`) of
-the same build ended in SIGNOFF PASS (28 passed) and wrote `runs/signoff.csv`.
-Other figures in the table below are run 09's unless a row names run 11.
+**Status: signed off at commit 12c5ed4 (run 11).** Run 11 made every stage
+from the files of 12c5ed4 in a fresh clone with an empty `build/`, and its
+`make signoff` passed every own check and ended in SIGNOFF PASS (28 passed),
+writing `runs/signoff.csv`. The release run, `signoff run signoff/tsa.toml
+--release`, judged the same build and ended in SIGNOFF PASS with nothing open
+(29 passed). Later commits change documents and run records only, so the
+checkout builds run 11's layout. The block carries no release number and is
+named by its commit. The run is recorded in `runs/11-port-register-clocks.rst`.
 
-**Release 1.0.1, signed off with the RTL before fa6336a.** Run 09 was `make signoff` from a fresh
-clone with an empty `build/` and no open rows (cloned at 91e27fe and
-fast-forwarded to bc3fb7b before its clock tree, since the stages before it
-read the same files at both commits): every own check passed and the sign-off
-run ended in SIGNOFF PASS. The release run, `signoff run
-signoff/tsa.toml --release`, judged the same build and ended in SIGNOFF PASS
-with nothing open. Release 1.0.1 is commit bc3fb7b, with release 1.0's RTL.
-Release 1.0 (commit a55f32d, run 08) did not rebuild reliably from its commit:
-a later `make signoff` of it stopped after 2 h 45 min in the post-ECO repair
-stage, where a route of the changed nets stopped on DRT-1231 and the full
-reroute after it in the same session ended with 180 violations. Release 1.0.1
-routes every ECO change in a session of its own, repairs hold to a 6 ps floor
-and mirrors the clock-tree stage's cells in a session of its own, so that
-stage repeats. The figures below come from run 09
-(`runs/09-release-1.0.1.rst`).
-
-**RTL freeze.** The RTL was frozen at commit 0e52349 with the outline, and
-changed once after the freeze for the verify rule (df51883), after the new
-bench run `+test=split` failed on the frozen RTL (design review row 12). The
-outline stays frozen: die 177.606 x 266.490 um (47,330 um2, width to height
-1:1.5005), core 175.878 x 262.170 um, both taken from the flow settings. An
-RTL change needs a reason from a report, a review or a failing test, written
-in its commit.
+**RTL freeze.** The RTL and the outline are frozen. The RTL has changed twice
+since the freeze, for faults that bench runs show on the frozen RTL (the verify
+rule, and the loads of the `PEAK` register). An RTL change needs a reason
+from a report, a review or a failing test, written in its commit. The outline
+is a die of 177.606 x 266.490 um (47,330 um2, width to height 1:1.5005) with a
+core of 175.878 x 262.170 um, both taken from the flow settings.
 
 ## Targets and results
 
-Figures come from run 09 (`make signoff` on a fresh clone, release 1.0.1 at
-commit bc3fb7b, and the release run on the same build) unless a row names
-another run.
+Every figure is run 11's, from its sign-off runs (the record run and the
+release run gave the same figures) or from the own check of `make signoff`
+named in the last column.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (run 11) | Source |
 |---|---|---|---|
-| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +54.1 ps at SS; hold +14.4 ps at SS and +6.2 ps at FF | 09 |
-| Clock, present commit | as above | setup +43.8 ps at SS, hold +8.9 ps (release run); flow's report +43.9 ps, hold +10.7 ps at SS and +8.9 ps at FF | 11 |
-| Clock tree, present commit | port registers near the mean | within 35.6 ps of the mean (release run; window 47.6), skew 91.3 ps, slew 45.9 ps | 11 |
-| Placed standard cells | about 50,000 | 129,699 at P = 12, 17,433 um2 | 09 |
-| Offsets in parallel (P) | 12 to 24 | 12 | 01 |
-| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | 09 |
-| Capture latency | at most 5 cycles | 4 cycles (RTL) | 09, `make capture-latency` |
-| Starting utilization | 48% | 48.35% on the frozen outline (47.99% at the freeze) | 08 |
-| Outline | width:height 1:1.5, die area at most 47,331 um2 | 177.606 x 266.490 um (1:1.5005), 47,330 um2 | 09 |
-| SLVT share | at most 28% of cells | 0.03% | 09, `make final-slvt` |
-| Static IR drop | at most 3% per rail at TT | 2.38% VDD, 2.40% VSS (capture window); search window 2.17%, 2.02% (IR report) | 09 |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | 09, `make gds-layers` |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers on the 98 of 486 windows that sign-off drew; LVS passes. Release 1.0's GDS: none on 398 windows (81.9%, eleven draws) | 09; 08 |
-| Clock tree | slew at most 60 ps at TT; port registers near the mean | 52.6 ps at TT; skew 89.4 ps at SS, port registers within 46.7 ps of the mean (window 47.6) | 09 |
-| Slew | at most 0.32 ns | 0.287 ns at SS | 09 |
-| Power | (reported) | 144.6 mW in the capture window | 09 |
-| Scan | 16 chains, every one shifts | 15 of 654 or 655 flops on `clk`, 1 of 73 on `reg_clk`, all flush | 09, `make chain-flush` |
-| Bench | self-checking, every run passes | 12 of 12 runs pass, on RTL and both netlists | 09 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 09 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 09 |
-| Timing model | within 2% or 3 ps of the flat block | 0.0 ps worst at SS and FF, 2,290 figures each | 09, `make model-check` |
+| Clock | 952 ps (1.05 GHz) at SS 0.63 V 100 C, 5% OCV | setup +43.8 ps at SS; hold +10.8 ps at SS, +8.9 ps at FF | sign-off |
+| Placed standard cells | about 50,000 | 129,244 at P = 12, 17,350 um2 | sign-off |
+| Offsets in parallel (P) | 12 to 24 | 12 | sign-off (bench) |
+| Search time | SEARCH_CYCLES x P at most 528,000 | 43,720 x 12 = 524,640 | sign-off |
+| Capture latency | at most 5 cycles | 4 cycles (RTL) | `make capture-latency` |
+| Starting utilization | 48% | 48.07% | `make check-floorplan` |
+| Outline | width:height 1:1.5, die area at most 47,331 um2 | 177.606 x 266.490 um (1:1.5005), 47,330 um2 | sign-off, `make check-floorplan` |
+| SLVT share | at most 28% of cells | 0.02% | `make final-slvt` |
+| Static IR drop | at most 3% per rail at TT | 2.37% VDD, 2.39% VSS in the capture window; the IR report of the views gives 2.49% and 2.56% (capture) and 2.23% and 2.00% (search) | sign-off; `make views` |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none on M8, M9, V7, V8 | `make gds-layers` |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers on the 98 of 486 windows that the run drew; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | sign-off |
+| Clock tree | slew at most 60 ps at TT; port registers near the mean | slew 45.9 ps at TT; skew 91.3 ps at SS; port registers within 35.6 ps of the mean at SS (window 47.6 ps) | sign-off |
+| Slew | at most 0.32 ns | 0.248 ns at SS | sign-off |
+| Power | (reported) | 144.5 mW in the capture window at TT | sign-off |
+| Scan | 16 chains, every one shifts | 15 of 654 or 655 flops on `clk`, 1 of 73 on `reg_clk`, all flush | `make chain-flush` |
+| Bench | self-checking, every run passes | 12 of 12 runs pass, on RTL and both netlists | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off |
+| Timing model | within 2% or 3 ps of the flat block | 0.0 ps worst at SS and FF, 2,290 figures each | `make model-check` |
 
 ## Building and testing
 
@@ -97,8 +71,9 @@ It runs the bench with coverage and mutants (`signoff run signoff/tsa.toml
 own RTL simulations (four-state reset, capture latency) and the flow through
 global placement and scan stitching at `NUM_THREADS=4`, with `signoff run
 --early` and the floorplan and scan target check (`make check-floorplan`) on
-the placed database. On a fresh clone of commit bc7da57 with an empty HOME,
-`.ci/run` passed in 20 minutes.
+the placed database. CI passed at commit 41d1555 in 1,793 s (30 minutes), which
+is above the 20 minutes that CI aims at. Later commits differ from 41d1555 in
+documents only, and their CI time was not measured here.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the own
 checks and the whole sign-off run, recorded in `runs/signoff.csv`. The own
@@ -144,78 +119,72 @@ derived from it at build time by `scripts/derive_stack.py`.
 
 ## Open items
 
-Open for the present commit (run 11, `runs/11-port-register-clocks.rst`):
-
-- The hold stage's second round writes its log under the name that its
-  extraction then writes over (`7_2_eco.floor.log`), so in run 11 the
-  round's edits (one hop buffer) are known from the database alone.
-- The post-ECO repair stage's clock procedures repeat the tree walks of the
-  clock-tree stage (`flow/cts.tcl`) instead of sharing one file; sharing
-  them would have changed the clock-tree stage's inputs and rerun it.
-- The hold stage's hop buffers (108 in run 11, and one in its second round)
-  sit in front of scan inputs and of some front-end and SRAM data inputs;
-  sign-off's timing judges the paths through them.
-
-Closed: the `PEAK` register's loads (testbench sweeps of a read across a
-search decision and of a disable across a verify decision, which fail on the
-RTL before fa6336a), the north and south pins clear of every M5 strap with a
-grid-stage check that was seen to fail, the specification and interface, the reference model and its cases,
+Closed: the specification and interface, the reference model and its cases,
 the full RTL at P = 12, the self-checking bench (12 runs, coverage and mutants
 pass), constraints for both modes, the whole flow to GDS with scan stitching,
+the north and south pins clear of every M5 strap (checked by the grid stage),
 clock tree, routing, the ECO, post-ECO repair and hold stages, the hand-off
 views with the timing-model and LEF checks and the IR report, the own checks,
-`make signoff` from a clean checkout ending in SIGNOFF PASS (run 09), the
-release run (release 1.0.1), a clock-tree stage that repeats from one placed
-database, and CI through global placement.
+`make signoff` from a clean checkout ending in SIGNOFF PASS, the release run,
+and CI through global placement.
 
-Open (none of these is a sign-off item; `signoff/pending` is empty):
+Open (none of these is a sign-off item, and `signoff/pending` is empty):
 
-- The drc check draws 98 of the die's 486 windows of 10 um in a run. Run 09's
-  draw found no judged marker. On release 1.0's GDS (run 08), ten more draws
-  brought the windows checked at least once to 398 (81.9%), none with a
-  judged marker; they were not drawn again on release 1.0.1's GDS, which
-  differs from it where the ECO stages placed and routed. The stock-rule markers
-  that sign-off counts but does not judge come from the grid's via arrays
-  (every cut under a wider strap breaks a via-width rule) and from the kit's
-  own cells; fewer cuts would cost IR margin
-  (`runs/06-eco-and-drc-studies.rst`).
+- The drc check draws 98 of the die's 486 windows of 10 um in a run, and run
+  11's draw found no judged marker. The other windows of the present GDS were
+  not drawn. The stock-rule markers that sign-off counts but does not judge
+  come from the grid's via arrays (every cut under a wider strap breaks a
+  via-width rule) and from the kit's own cells. Fewer cuts would cost IR
+  margin (`runs/06-eco-and-drc-studies.rst`).
 - Sign-off judges IR drop on the capture window only. The search window is
   analysed by `make ir` at placement and in the IR report of the views.
-- The placed design holds about 128,000 standard cells, 2.5 times the plan's
-  estimate of 50,000, because the 128 differential units of the front end take
-  about 400 cells each (run 01). P = 12 is the nearest the allowed range comes.
+- The placed design holds 129,244 standard cells (run 11), 2.6 times the
+  plan's estimate of 50,000, because the 128 differential units of the front
+  end take about 400 cells each (run 01). P = 12 is the nearest the allowed
+  range comes.
 - Sign-off adds 3 mW to each macro on top of its own Liberty power (about 3 mW),
   as `macro_mw` is defined. If the specification's 3 mW is the whole macro
   power, power and IR drop are about 48 mW high.
 - The TS templates come from the specification's generator until the product's
   TS is supplied (see *Integration notes for tsa*).
-- Every ECO stage routes only the nets it changed, each route in a session of
-  its own. Such a route can still stop on DRT-1231 at a pin that no edit
-  touched, where an existing wire meets a pin whose access points all lie
-  outside the router's window. The tool names one pin per stop, so each stop
-  costs a new attempt: run 09's ECO stage met two (the lock unit's flop whose
-  SE pin also stopped the failed rebuild, and a lane flop's SI) and took 60
-  minutes in three attempts, against 36 minutes for run 08's full reroute.
-  No way was found to name such pins before the route
-  (`runs/09-release-1.0.1.rst`).
-- The clock-tree stage repairs hold with the scan enable free, and the repair
-  stops on scan-enable pins that sign-off never times (RSZ-0064), leaving
-  -9.4 ps at FF for the route stage to mend (runs 06 and 08). Held at 0, the
-  same repair reached +5.0 ps on run 06's database. The flow was not changed.
-- Hold at FF is met by +6.2 ps (run 09). The hold stage repairs to 10 ps,
+- Hold at FF is met by +8.9 ps (run 11). The hold stage repairs to 10 ps,
   buffers in a second round any endpoint still under 6 ps after its route,
   and fails if one is left, which leaves room for the few picoseconds by which
   the chip's flat timing reads worse than the block alone. The chip's flat
   timing of the block's netlist and SPEF must still check hold with its own
   clock arrival at the pins.
-- The databases repeat bit for bit at a fixed thread count through the clock
-  tree: run 09's clock-tree stage and a second run from the same placed
-  database wrote the same database. The route and ECO stages were not run
-  twice from one database, so it is not shown that they repeat.
+- The hold stage's hop buffers (108 in run 11, and one in its second round)
+  sit in front of scan inputs and of some front-end and SRAM data inputs.
+  Sign-off's timing judges the paths through them.
+- The hold stage's second round writes its log under the name that its
+  extraction then writes over (`7_2_eco.floor.log`), so in run 11 the
+  round's edits (one hop buffer) are known from the database alone.
+- The clock-tree stage's hold repair stops short (RSZ-0064) and leaves hold
+  for the route stage to mend. In run 11 it left -30.5 ps at FF, and global
+  routing reached +1.8 ps. Runs 06 and 08 traced such stops to scan-enable
+  pins that sign-off never times, and with the scan enable held at 0 the same
+  repair reached +5.0 ps on run 06's database. The flow was not changed.
+- The post-ECO repair stage's clock procedures repeat the tree walks of the
+  clock-tree stage (`flow/cts.tcl`) instead of sharing one file. Sharing them
+  would change the clock-tree stage's inputs and rerun it.
+- The post-ECO repair predicts the shift of a clock-unit move to within about
+  5 ps where the move loads a trunk net, and aims 10 ps inside sign-off's
+  window. That margin held in run 11 as measured, with no proof that it
+  always will.
+- Every ECO stage routes only the nets it changed, each route in a session of
+  its own. Such a route can still stop on DRT-1231 at a pin that no edit
+  touched, where an existing wire meets a pin whose access points all lie
+  outside the router's window. The tool names one pin per stop, so each stop
+  costs a new attempt. Run 09's ECO stage met two such stops and took 60
+  minutes in three attempts (`runs/09-release-1.0.1.rst`). No way was found
+  to name such pins before the route. In run 11 every ECO route passed at its
+  first attempt.
+- A second clock-tree run from one placed database wrote the same database,
+  bit for bit at a fixed thread count (run 09). That was not repeated for run
+  11's flow, and the route and ECO stages were never run twice from one
+  database, so it is not shown that they repeat.
 - The derived kit's key and `kit.tcl` hold the checkout's absolute path, so
   a checkout at another path derives the kit again and reruns every stage.
-  Run 07 reused run 06's build by mounting its own checkout over run 06's
-  path.
 - Three mutants survive the bench, within the allowance, and no test at the
   ports is known to catch them: bit 7 of the lock's cycle counter inverted
   (`tsa_lock.sv`, a search has one length at P = 12), the even bank's chip
